@@ -57,11 +57,7 @@ package raid_pkg;
   // ==========================================================================
 
   localparam int TAGS         = 1024;
-  localparam int LOCK_SETS    = 512;
   localparam int ISSUE_SETS   = 4;
-  localparam int MAX_MEMBERS  = 8;
-  localparam int LBA_BITS     = 48;
-  localparam int STRIPE_BITS  = 45;
 
   // ==========================================================================
   // Port formats (first field is the most significant)
@@ -218,10 +214,13 @@ package raid_pkg;
     return key[8:0] ^ key[17:9] ^ key[26:18] ^ key[35:27] ^ key[44:36] ^ {1'b0, key[52:45]};
   endfunction
 
+  // The set hash already uses the low nine stripe bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [19:0] lock_check_hash(input logic [7:0] volume, input logic [44:0] stripe);
-    logic [52:0] key;
-    key = {volume, stripe};
-    return key[28:9] ^ key[48:29] ^ {16'd0, key[52:49]};
+    logic [43:0] high;
+    high = {volume, stripe[44:9]};
+    return high[19:0] ^ high[39:20] ^ {16'd0, high[43:40]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

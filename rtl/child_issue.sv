@@ -1,0 +1,378 @@
+// ============================================================================
+// child_issue.sv    issue buffer and child command ports
+// ============================================================================
+
+module child_issue
+  import raid_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // sets from the lock stages
+  input  logic         iss_valid,
+  input  issue_set_t   iss_set,
+  input  logic         iss_lock_holder,
+  input  lock_handle_t iss_handle,
+  output logic         iss_credit,
+  input  logic [1:0]   generation,
+
+  // parent context allocation
+  output logic         alloc_valid,
+  output alloc_t       alloc,
+
+  // child ports
+  output logic         cmd0_valid,
+  input  logic         cmd0_ready,
+  output child_cmd_t   cmd0_data,
+  output logic         cmd1_valid,
+  input  logic         cmd1_ready,
+  output child_cmd_t   cmd1_data,
+  output logic         cmd2_valid,
+  input  logic         cmd2_ready,
+  output child_cmd_t   cmd2_data,
+  output logic         cmd3_valid,
+  input  logic         cmd3_ready,
+  output child_cmd_t   cmd3_data,
+
+  output logic [2:0]   event_children
+);
+
+  localparam int PORTS      = 4;
+  localparam int SLOT_BITS  = $clog2(ISSUE_SETS);
+  localparam int LANES_BITS = $bits(lane_t) * PORTS;
+  localparam int RAID5_BITS = $bits(raid5_set_t);
+
+  // A RAID-5 set is held in the low bits of the lane field.
+  typedef struct packed {
+    logic [9:0]            tag;
+    logic                  raid5;
+    logic [PORTS-1:0]      lane_valid;
+    logic [LANES_BITS-1:0] body;
+  } held_set_t;
+
+  // child command without its reserved bits
+  typedef struct packed {
+    logic [3:0]  old_reads;
+    logic [1:0]  generation;
+    logic [9:0]  tag;
+    logic [15:0] length;
+    logic [47:0] drive_lba;
+    logic [2:0]  member;
+    logic [7:0]  drive;
+    logic [3:0]  kind;
+  } port_word_t;
+
+  // ==========================================================================
+  // Allocation
+  // ==========================================================================
+
+  assign alloc_valid       = iss_valid && iss_set.first;
+  assign alloc.tag         = iss_set.tag;
+  assign alloc.children    = iss_set.children;
+  assign alloc.lock_holder = iss_lock_holder;
+  assign alloc.handle      = iss_handle;
+
+  // ==========================================================================
+  // Issue buffer
+  // ==========================================================================
+
+  held_set_t            held [ISSUE_SETS];
+  held_set_t            incoming;
+  logic [SLOT_BITS-1:0] head;
+  logic [SLOT_BITS:0]   count;
+  logic [1:0]           phase;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic                 push;
+
+  always_comb begin
+    incoming.tag        = iss_set.tag;
+    incoming.raid5      = iss_set.raid5;
+    incoming.lane_valid = iss_set.lane_valid;
+    incoming.body       = iss_set.lanes;
+    if (iss_set.raid5) begin
+      incoming.body[RAID5_BITS-1:0] = iss_set.raid5_set;
+    end
+  end
+
+  assign write_slot = head + count[SLOT_BITS-1:0];
+
+  for (genvar s = 0; s < ISSUE_SETS; s++) begin : g_slot
+    logic      slot_clk;
+    held_set_t slot_set;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_slot == SLOT_BITS'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_set <= incoming;
+    end
+
+    assign held[s] = slot_set;
+  end
+
+  // ==========================================================================
+  // Source set
+  // ==========================================================================
+
+  // An empty buffer passes the arriving set straight to the port registers,
+  // so its first children are on the ports one edge after it arrives.
+  held_set_t         head_set;
+  logic              from_buffer;
+  logic              source_valid;
+  logic [9:0]        source_tag;
+  logic              source_raid5;
+  logic [PORTS-1:0]  source_lane_valid;
+  lane_t [PORTS-1:0] source_lanes;
+  raid5_set_t        source_raid5_set;
+  logic [1:0]        source_phase;
+
+  assign head_set          = held[head];
+  assign from_buffer       = (count != '0);
+  assign source_valid      = from_buffer || iss_valid;
+  assign source_tag        = from_buffer ? head_set.tag        : iss_set.tag;
+  assign source_raid5      = from_buffer ? head_set.raid5      : iss_set.raid5;
+  assign source_lane_valid = from_buffer ? head_set.lane_valid : iss_set.lane_valid;
+  assign source_lanes      = from_buffer ? head_set.body       : iss_set.lanes;
+  assign source_raid5_set  = from_buffer ? head_set.body[RAID5_BITS-1:0] : iss_set.raid5_set;
+  assign source_phase      = from_buffer ? phase               : 2'd0;
+
+  // ==========================================================================
+  // RAID-5 set expansion
+  // ==========================================================================
+
+  raid5_set_t      r5;
+  logic [7:0][7:0] members;
+  logic [3:0]      strips;
+  logic [4:0]      child_count;
+  logic            single_strip;
+  logic [15:0]     strip_size;
+  logic [15:0]     strip_mask;
+  logic [15:0]     write_end;
+  logic [15:0]     first_piece;
+  logic [15:0]     last_piece;
+  logic [16:0]     offset_sum;
+  logic [31:0]     carry_mask;
+  logic [47:0]     first_lba;
+  logic [47:0]     parity_lba;
+  logic [15:0]     parity_length;
+  logic [3:0]      old_reads;
+  logic            last_cycle;
+
+  assign r5            = source_raid5_set;
+  assign members       = r5.members;
+  assign strips        = {1'b0, r5.strips};
+  assign child_count   = {strips, 1'b0} + 5'd2;
+  assign single_strip  = (r5.strips == 3'd1);
+  assign strip_size    = 16'd1 << r5.log2_strip;
+  assign strip_mask    = strip_size - 16'd1;
+
+  // piece lengths: first strip, whole middle strips, last strip
+  assign write_end     = (r5.first_offset + r5.length) & strip_mask;
+  assign first_piece   = single_strip ? r5.length : strip_size - r5.first_offset;
+  assign last_piece    = (write_end == 16'd0) ? strip_size : write_end;
+
+  // The offset is added to the low 16 bits only, and its carry flips the
+  // trailing ones of the high half and the zero above them. The mask is
+  // found from the base alone, in parallel with the add, so that the bypass
+  // path fits in a cycle. Written as an increment, synthesis shares it with
+  // the add and the carry ripples through all 48 bits.
+  assign offset_sum    = {1'b0, r5.stripe_base[15:0]} + {1'b0, r5.first_offset};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      carry_mask[i] = &(r5.stripe_base[47:16] | (32'hffff_ffff << i));
+    end
+  end
+
+  assign first_lba     = {r5.stripe_base[47:16] ^ (carry_mask & {32{offset_sum[16]}}), offset_sum[15:0]};
+  assign parity_lba    = single_strip ? first_lba : r5.stripe_base;
+  assign parity_length = single_strip ? r5.length : strip_size;
+
+  assign old_reads     = strips + 4'd1;
+  assign last_cycle    = !source_raid5 || (source_phase == r5.strips[2:1]);
+
+  // Child k of the set goes out in cycle k / 4 on port k mod 4, in the order
+  // old data for each strip, old parity, new data for each strip, new parity.
+  lane_t [PORTS-1:0] raid5_lane;
+  logic  [PORTS-1:0] raid5_valid;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_expand
+    logic [3:0] child;
+    logic       old_data;
+    logic       old_parity;
+    logic       new_parity;
+    logic       parity;
+    logic [3:0] strip;
+    logic [4:0] column_term;
+    logic [4:0] member_sum;
+    logic [2:0] member_wrapped;
+    logic [2:0] data_member;
+    logic [2:0] member;
+    lane_t      expanded;
+
+    assign child      = {source_phase, 2'(p)};
+    assign old_data   = (child < strips);
+    assign old_parity = (child == strips);
+    assign new_parity = ({1'b0, child} == child_count - 5'd1);
+    assign parity     = old_parity || new_parity;
+
+    assign strip = old_data ? child : child - strips - 4'd1;
+
+    // Data member (parity + 1 + first column + strip) mod n, summed in one
+    // step from the child index. The sum stays below 2n, so one subtraction
+    // is enough.
+    assign column_term    = old_data ? 5'd1 : 5'd0 - {1'b0, strips};
+    assign member_sum     = {2'd0, r5.parity_member} + {2'd0, r5.first_column} + {1'b0, child} + column_term;
+    assign member_wrapped = 3'(member_sum - {1'b0, r5.member_count});
+    assign data_member    = (member_sum >= {1'b0, r5.member_count}) ? member_wrapped : member_sum[2:0];
+    assign member         = parity ? r5.parity_member : data_member;
+
+    assign raid5_valid[p] = ({1'b0, child} < child_count);
+
+    always_comb begin
+      expanded.member = member;
+      expanded.drive  = members[member];
+
+      if (old_data) begin
+        expanded.kind = KIND_READ_OLD_DATA;
+      end else if (old_parity) begin
+        expanded.kind = KIND_READ_OLD_PARITY;
+      end else if (new_parity) begin
+        expanded.kind = KIND_WRITE_PARITY;
+      end else begin
+        expanded.kind = KIND_WRITE_DATA;
+      end
+
+      if (parity) begin
+        expanded.drive_lba = parity_lba;
+        expanded.length    = parity_length;
+      end else if (strip == 4'd0) begin
+        expanded.drive_lba = first_lba;
+        expanded.length    = first_piece;
+      end else if (strip == strips - 4'd1) begin
+        expanded.drive_lba = r5.stripe_base;
+        expanded.length    = last_piece;
+      end else begin
+        expanded.drive_lba = r5.stripe_base;
+        expanded.length    = strip_size;
+      end
+    end
+
+    assign raid5_lane[p] = expanded;
+  end
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic       [PORTS-1:0] port_valid;
+  logic       [PORTS-1:0] port_ready;
+  port_word_t [PORTS-1:0] port_word;
+  logic       [PORTS-1:0] group_valid;
+  port_word_t [PORTS-1:0] group_word;
+  logic                   ports_free;
+  logic                   advance;
+  logic                   set_done;
+  logic                   pop;
+
+  assign port_ready = {cmd3_ready, cmd2_ready, cmd1_ready, cmd0_ready};
+
+  // A cycle's children go out together, and the next cycle's children wait
+  // until every port of the current one has been taken.
+  assign ports_free = &(~port_valid | port_ready);
+  assign advance    = source_valid && ports_free;
+  assign set_done   = advance && last_cycle;
+  assign pop        = set_done && from_buffer;
+  assign push       = iss_valid && !(set_done && !from_buffer);
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    lane_t lane;
+    logic  port_clk;
+
+    assign lane           = source_raid5 ? raid5_lane[p] : source_lanes[p];
+    assign group_valid[p] = source_raid5 ? raid5_valid[p] : source_lane_valid[p];
+
+    assign group_word[p].old_reads  = source_raid5 ? old_reads : 4'd0;
+    assign group_word[p].generation = generation;
+    assign group_word[p].tag        = source_tag;
+    assign group_word[p].length     = lane.length;
+    assign group_word[p].drive_lba  = lane.drive_lba;
+    assign group_word[p].member     = lane.member;
+    assign group_word[p].drive      = lane.drive;
+    assign group_word[p].kind       = lane.kind;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance && group_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_word[p] <= group_word[p];
+    end
+  end
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head       <= '0;
+      count      <= '0;
+      phase      <= '0;
+      port_valid <= '0;
+      iss_credit <= 1'b0;
+    end else begin
+      head       <= head + SLOT_BITS'(pop);
+      count      <= count + (SLOT_BITS+1)'(push) - (SLOT_BITS+1)'(pop);
+      iss_credit <= set_done;
+
+      if (advance) begin
+        phase      <= last_cycle ? 2'd0 : source_phase + 2'd1;
+        port_valid <= group_valid;
+      end else begin
+        port_valid <= port_valid & ~port_ready;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  function automatic child_cmd_t child_command(input port_word_t held_word);
+    child_cmd_t command;
+    command               = '0;
+    command.old_reads     = held_word.old_reads;
+    command.generation    = held_word.generation;
+    command.tag           = held_word.tag;
+    command.length        = held_word.length;
+    command.drive_lba     = held_word.drive_lba;
+    command.member        = held_word.member;
+    command.drive         = held_word.drive;
+    command.kind          = held_word.kind;
+    return command;
+  endfunction
+
+  assign cmd0_valid = port_valid[0];
+  assign cmd1_valid = port_valid[1];
+  assign cmd2_valid = port_valid[2];
+  assign cmd3_valid = port_valid[3];
+  assign cmd0_data  = child_command(port_word[0]);
+  assign cmd1_data  = child_command(port_word[1]);
+  assign cmd2_data  = child_command(port_word[2]);
+  assign cmd3_data  = child_command(port_word[3]);
+
+  logic [PORTS-1:0] taken;
+
+  assign taken          = port_valid & port_ready;
+  assign event_children = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);
+
+endmodule
