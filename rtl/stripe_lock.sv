@@ -21,7 +21,7 @@ module stripe_lock
   output logic           rel_ready,
   input  lock_handle_t   rel_handle,
 
-  // sets to the issue buffer
+  // sets to the child command buffer
   output logic           iss_valid,
   output issue_set_t     iss_set,
   output logic           iss_lock_holder,
@@ -76,7 +76,7 @@ module stripe_lock
   logic                    accept_acquire;
 
   // A credit returned in this cycle can be used in this cycle, so that four
-  // credits cover the whole loop through the issue buffer.
+  // credits cover the whole loop through the child command buffer.
   assign lock_in_ready  = ready_q & ((credits != '0) | iss_credit);
   assign accept         = lock_in_valid & lock_in_ready;
   assign accept_acquire = accept & lock_in.acquire;
@@ -354,14 +354,12 @@ module stripe_lock
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       logic recent_hit;
-      logic previous_hit;
 
-      recent_hit   = recent_valid[v] & (recent_acquire[v] ? ahead_equal_q : release_equal_q);
-      previous_hit = previous_hit_q[v];
+      recent_hit = recent_valid[v] & (recent_acquire[v] ? ahead_equal_q : release_equal_q);
       if (recent_hit) begin
         table_taken[v] = recent_entry[v].valid;
         table_hit[v]   = recent_entry[v].valid & (recent_entry[v].check == s2_check);
-      end else if (previous_hit) begin
+      end else if (previous_hit_q[v]) begin
         table_taken[v] = previous_entry[v].valid;
         table_hit[v]   = previous_entry[v].valid & (previous_entry[v].check == s2_check);
       end else begin
@@ -472,7 +470,7 @@ module stripe_lock
   end
 
   // ==========================================================================
-  // Output to the issue buffer
+  // Output to the child command buffer
   // ==========================================================================
 
   logic iss_clk;
