@@ -3,7 +3,7 @@
 // ============================================================================
 
 module raid_engine #(
-  parameter int WAIT_ENTRIES = 16
+  parameter int WAIT_ENTRIES = 8
 ) (
   // core clock and reset
   input  logic         clk,

@@ -44,3 +44,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell of the kit drives; they are held to the 0.5 ns of func.sdc, the view's own default"

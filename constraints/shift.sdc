@@ -1,0 +1,145 @@
+# ============================================================================
+# shift.sdc    scan shift mode constraints of the RAID mapping engine
+# ============================================================================
+
+set core_period 40.0
+set apb_period  40.0
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk  -period $apb_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 1.20 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk apb_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan shift: every flop takes its scan input, and test mode drives the
+# flops' resets straight from the reset ports.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+
+set fabric_outputs [get_ports {hreq_ready hcpl_valid hcpl_data[*] cmd*_valid cmd*_data[*] dcpl*_ready}]
+set other_outputs  [get_ports {prdata[*] pready pslverr scan_out[*]}]
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 $fabric_outputs
+set_load 0.010 $other_outputs
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs carry 10%.
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ============================================================================
+# Port budgets, counted from the mean clock arrival at the registers
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_io [at_mean_arrival core_clk]
+set apb_io  [at_mean_arrival apb_clk]
+
+# The tester drives and strobes every port a quarter period from the edge.
+set quarter [expr {0.25 * $core_period}]
+
+# ----------------------------------------------------------------------------
+# Fabric interfaces
+# ----------------------------------------------------------------------------
+
+set fabric_inputs [get_ports {hreq_valid hreq_data[*] hcpl_ready cmd*_ready dcpl*_valid dcpl*_data[*]}]
+
+set_input_delay  {*}$core_io -max $quarter $fabric_inputs
+set_input_delay  {*}$core_io -min 0.0      $fabric_inputs
+set_output_delay {*}$core_io -max $quarter $fabric_outputs
+set_output_delay {*}$core_io -min 0.0      $fabric_outputs
+
+# ----------------------------------------------------------------------------
+# APB
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$apb_io -max $quarter [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay  {*}$apb_io -min 0.0      [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay {*}$apb_io -max $quarter [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb_io -min 0.0      [get_ports {prdata[*] pready pslverr}]
+
+# ----------------------------------------------------------------------------
+# Test and resets, each chain on its own clock
+# ----------------------------------------------------------------------------
+
+set core_test_inputs  [get_ports {scan_en test_mode rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_io -max $quarter $core_test_inputs
+set_input_delay  {*}$core_io -min 0.0      $core_test_inputs
+set_input_delay  {*}$apb_io  -max $quarter [get_ports {presetn scan_in[7]}]
+set_input_delay  {*}$apb_io  -min 0.0      [get_ports {presetn scan_in[7]}]
+set_output_delay {*}$core_io -max $quarter $core_test_outputs
+set_output_delay {*}$core_io -min 0.0      $core_test_outputs
+set_output_delay {*}$apb_io  -max $quarter [get_ports scan_out[7]]
+set_output_delay {*}$apb_io  -min 0.0      [get_ports scan_out[7]]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# rst_n and presetn assert asynchronously. In test mode they reach every
+# flop's reset directly, and the wire is bounded in place of recovery. As
+# clocked ports they keep their removal check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# ============================================================================
+# APB and core crossings
+# ============================================================================
+
+# Toggles of the command channel (request, acknowledge, core ready and the
+# generation qualifier) enter the first stage of a two-flop synchroniser.
+set sync_inputs [get_pins */first_stage*/D]
+
+# Command words held stable on the APB side while the request travels.
+set apb_held_words [get_cells {*/map_cmd* */held_snapshot*}]
+
+# APB registers that take the core's read-back, counter snapshot and reset
+# generation words, each read only while its qualifier says they are stable.
+set apb_word_capture [get_cells {*/prdata* */generation_held*}]
+
+# Each crossing is bounded to one shift period, with the clock tree left out.
+set_max_delay $core_period -ignore_clock_latency -to $sync_inputs
+# The synchroniser takes any hold violation as metastability it resolves.
+set_false_path -hold -to $sync_inputs
+
+# The held words are sampled only after the synchronised request is seen.
+set_max_delay $core_period -ignore_clock_latency -from $apb_held_words -to [get_clocks core_clk]
+# The words are stable long before and after the core samples them.
+set_false_path -hold -from $apb_held_words -to [get_clocks core_clk]
+
+# Core words are read on the APB side only while their qualifier says stable.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $apb_word_capture
+# The words are stable long before and after the APB side samples them.
+set_false_path -hold -from [get_clocks core_clk] -to $apb_word_capture
+
+# ============================================================================
+# Macro pins
+# ============================================================================
+
+# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets.
+# The flow reads a view without it, and this limit, which OpenSTA sets on
+# the design only, takes its place there and on every other pin.
+set_max_transition 0.50 [current_design]

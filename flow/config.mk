@@ -1,0 +1,122 @@
+# ============================================================================
+# config.mk    ORFS settings of the RAID mapping engine
+# ============================================================================
+
+CONFIG_DIR          := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT ?= $(abspath $(CONFIG_DIR)/..)
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = raid_engine
+export DESIGN_NICKNAME = raid_engine
+export PLATFORM        = sky130hd
+export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/sky130hd
+
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# The SDC is read again after the clock tree, when ORFS has dropped SDC_FILE.
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Scan enable and test mode stay free in the flow, so that shift paths get
+# their hold repair. Sign-off holds them by case analysis in each mode.
+export FLOW_TEST_INPUTS = free
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+SRAM_VIEWS = $(PLATFORM_DIR)/sram
+SRAM_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                         $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                         $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# The SRAMs have a typical view only, which every corner reads.
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The kit's adder map builds ripple carries out of fa cells, which put the
+# 48-bit adds at 26 ns at the slow corner, so ABC maps the adders as logic.
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# flow/floorplan.py writes the die, pins and macro placement from the
+# synthesised netlist before this stage.
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+
+export FOOTPRINT_TCL       = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven global placement calls repair_design at each overflow step,
+# which ran over 40 minutes on one thread at this size, so placement is
+# driven by wire length and timing is repaired after it.
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 0
+
+# buffer_ports otherwise takes the smallest buffer by area, a delay cell
+# (clkdlybuf4s15_1) that adds about 0.6 ns to every port path at the slow corner.
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/legalise.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# repair_design took about an hour on one thread at placement, so the
+# incremental repair after global routing is skipped. Timing is repaired
+# after the tree, and the stage margin below holds the result.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Detailed routing and finishing
+# ----------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/legalise.tcl
+export USE_FILL             = 1
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py    die, macros and pins from the synthesised netlist
+# ============================================================================
+#
+# openroad -python -exit flow/floorplan.py --db 1_synth.odb --out FOLDER
+# writes FOLDER/floorplan.mk (die and core), FOLDER/pins.tcl and
+# FOLDER/macros.tcl, which the ORFS floorplan stage reads.
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+UTILISATION   = 0.46    # cells, taps and macros over the core
+ASPECT        = 1.5     # die width over height
+CORE_MARGIN   = 10.0    # die edge to core edge, um
+TAP_PITCH     = 28.0    # tapcell -distance 14 puts one tap in each row every 28 um
+EDGE_KEEPOUT  = 30.0    # least space between a macro and the core's west or east edge
+GAP_LEAST     = 45.0    # least space between two macros in a row
+GAP_WANTED    = 60.0
+CHANNEL       = 200.0   # read capture channel between the macro rows
+SOUTH_SHARE   = 0.6     # share of the remaining height below row A
+
+PIN_LAYER     = "met2"
+PIN_SIZE      = (0.28, 2.0)
+PIN_EDGE      = 20.0    # first and last south pin from the core's corners
+GROUP_GAP     = 10.0    # between two pin groups on the south edge
+NORTH_PITCH   = 4.6
+NORTH_OFFSET  = 20.0    # from the centre to the APB and test groups
+
+SOUTH_GROUPS = ["hreq", "hcpl", "cmd0", "cmd1", "cmd2", "cmd3", "dcpl0", "dcpl1"]
+APB_PORTS    = ["pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"]
+CENTRE_PORTS = ["clk", "rst_n"]
+TEST_PORTS   = ["test_mode", "scan_en", "scan_in", "scan_out"]
+
+SRAM_1K = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SRAM_2K = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Row A holds the parent banks and lock way 0, row B the map and lock way 1,
+# each west to east. Each row's read data faces the channel between them.
+ROW_A = [("parent", 0), ("parent", 1), ("parent", 2), ("parent", 3), ("lock", 0)]
+ROW_B = [("map", 0), ("map", 1), ("map", 2), ("map", 3), ("lock", 1)]
+READ_DATA_PIN = "dout1"
+
+
+def fail(message):
+    print(f"floorplan: ERROR {message}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+def macro_roles(block):
+    """Map (role, index) to the macro instance, from its master and hierarchy."""
+    roles = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        name = inst.getName()
+        path = name.lower()
+        if master.getName() == SRAM_2K and "lock" in path:
+            role = "lock"
+        elif master.getName() == SRAM_1K and "map" in path:
+            role = "map"
+        elif master.getName() == SRAM_1K and ("parent" in path or "bank" in path):
+            role = "parent"
+        else:
+            fail(f"macro {name} ({master.getName()}) has no role in the floorplan")
+        indices = re.findall(r"\\?\[(\d+)\\?\]", name)
+        if not indices:
+            fail(f"macro {name} has no index in its hierarchy")
+        key = (role, int(indices[-1]))
+        if key in roles:
+            fail(f"macros {roles[key].getName()} and {name} both look like {key}")
+        roles[key] = inst
+    missing = [key for key in ROW_A + ROW_B if key not in roles]
+    if missing or len(roles) != len(ROW_A + ROW_B):
+        fail(f"macro roles found {sorted(roles)}, missing {missing}")
+    return roles
+
+
+def pin_side(master, prefix):
+    """Face of the master (N, S, E, W) that holds the pins of a bus, as drawn."""
+    width, height = master.getWidth(), master.getHeight()
+    sides = set()
+    for mterm in master.getMTerms():
+        if not re.fullmatch(re.escape(prefix) + r"(\[\d+\])?", mterm.getName()):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                distances = {"S": box.yMin(), "N": height - box.yMax(), "W": box.xMin(), "E": width - box.xMax()}
+                sides.add(min(distances, key=distances.get))
+    if len(sides) != 1:
+        fail(f"{prefix} of {master.getName()} lies on faces {sorted(sides)}")
+    return sides.pop()
+
+
+def orientation_facing(master, face):
+    """R0 or MX, whichever turns the read data towards the given face."""
+    drawn = pin_side(master, READ_DATA_PIN)
+    if drawn == face:
+        return "R0"
+    if {drawn, face} == {"N", "S"}:
+        return "MX"
+    fail(f"{READ_DATA_PIN} of {master.getName()} is on face {drawn} and cannot face {face} by mirroring")
+
+
+def port_bits(block, stem):
+    """Ports of one bus or one scalar, least significant bit first."""
+    found = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        match = re.fullmatch(re.escape(stem) + r"(?:\[(\d+)\])?", name)
+        if match:
+            found.append((int(match.group(1) or 0), name))
+    return [name for _, name in sorted(found)]
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+def snap(value, grid, origin=0.0, up=False):
+    steps = (value - origin) / grid
+    steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
+    return origin + steps * grid
+
+
+def plan(db, block):
+    dbu = block.getDbUnitsPerMicron()
+    site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == "unithd")
+    site_width, row_height = site.getWidth() / dbu, site.getHeight() / dbu
+
+    cell_area = 0.0
+    macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+        else:
+            cell_area += area
+    tap_share = site_width / TAP_PITCH
+
+    # Die and core
+    core_area = (cell_area + macro_area * (1 - tap_share)) / (UTILISATION - tap_share)
+    margin = CORE_MARGIN
+    height = (5 * margin + math.sqrt(25 * margin**2 - 6 * (4 * margin**2 - core_area))) / 3
+    height = round(height / 2) * 2
+    width = ASPECT * height
+    core_x0 = snap(margin, site_width, up=True)
+    core_y0 = snap(margin, row_height, up=True)
+    core_x1 = snap(width - margin, site_width, origin=core_x0)
+    core_y1 = snap(height - margin, row_height, origin=core_y0)
+
+    roles = macro_roles(block)
+    size = {key: (inst.getMaster().getWidth() / dbu, inst.getMaster().getHeight() / dbu)
+            for key, inst in roles.items()}
+
+    # Columns, west to east
+    widths = [max(size[a][0], size[b][0]) for a, b in zip(ROW_A, ROW_B)]
+    spare = (core_x1 - core_x0) - sum(widths)
+    gap = min(GAP_WANTED, (spare - 2 * (EDGE_KEEPOUT + site_width)) / (len(widths) - 1))
+    edge = (spare - gap * (len(widths) - 1)) / 2
+    if gap < GAP_LEAST:
+        fail(f"the core is {core_x1 - core_x0:.1f} um wide, too narrow for the macro rows "
+             f"(gap {gap:.1f} um, edge {edge:.1f} um)")
+    column_x = []
+    x = core_x0 + edge
+    for column_width in widths:
+        column_x.append(x)
+        x += column_width + gap
+
+    # Rows, south to north
+    row_a_height = max(size[key][1] for key in ROW_A)
+    row_b_height = max(size[key][1] for key in ROW_B)
+    free = (core_y1 - core_y0) - row_a_height - row_b_height - CHANNEL
+    if free <= 0:
+        fail(f"the core is {core_y1 - core_y0:.1f} um high, too low for two macro rows and the channel")
+    channel_y0 = core_y0 + SOUTH_SHARE * free + row_a_height
+    channel_y1 = channel_y0 + CHANNEL
+
+    macros = []
+    for row, keys, face in (("A", ROW_A, "N"), ("B", ROW_B, "S")):
+        for column, key in enumerate(keys):
+            inst = roles[key]
+            macro_width, macro_height = size[key]
+            macro_x = snap(column_x[column] + (widths[column] - macro_width) / 2, site_width, origin=core_x0, up=True)
+            if row == "A":
+                macro_y = snap(channel_y0 - macro_height, row_height, origin=core_y0)
+            else:
+                macro_y = snap(channel_y1, row_height, origin=core_y0, up=True)
+            macros.append({
+                "name": inst.getName(), "role": key[0], "index": key[1], "row": row, "column": column,
+                "orient": orientation_facing(inst.getMaster(), face),
+                "x": round(macro_x, 3), "y": round(macro_y, 3), "width": macro_width, "height": macro_height,
+            })
+
+    # Soft blockages over the gaps between neighbours in a row
+    blockages = []
+    for row in ("A", "B"):
+        placed = sorted((m for m in macros if m["row"] == row), key=lambda m: m["x"])
+        for west, east in zip(placed, placed[1:]):
+            blockages.append((west["x"] + west["width"], min(west["y"], east["y"]), east["x"],
+                              max(west["y"] + west["height"], east["y"] + east["height"])))
+
+    # South pins, in the fabric's order
+    groups = []
+    for group in SOUTH_GROUPS:
+        names = port_bits(block, f"{group}_valid") + port_bits(block, f"{group}_ready") + port_bits(block, f"{group}_data")
+        if len(names) < 3:
+            fail(f"the {group} interface has too few ports")
+        groups.append(names)
+    count = sum(len(names) for names in groups)
+    span = (core_x1 - core_x0) - 2 * PIN_EDGE - GROUP_GAP * (len(groups) - 1)
+    pitch = span / (count - 1)
+    pins = []
+    x = core_x0 + PIN_EDGE
+    for names in groups:
+        for name in names:
+            pins.append((name, "S", x))
+            x += pitch
+        x += GROUP_GAP
+    # North pins, APB west of the centre, clock and reset at it, test east
+    centre = width / 2
+    apb = [name for stem in APB_PORTS for name in port_bits(block, stem)]
+    test = [name for stem in TEST_PORTS for name in port_bits(block, stem)]
+    for position, name in enumerate(reversed(apb)):
+        pins.append((name, "N", centre - NORTH_OFFSET - position * NORTH_PITCH))
+    pins.append(("clk", "N", centre - NORTH_PITCH / 2))
+    pins.append(("rst_n", "N", centre + NORTH_PITCH / 2))
+    for position, name in enumerate(test):
+        pins.append((name, "N", centre + NORTH_OFFSET + position * NORTH_PITCH))
+
+    placed_names = {name for name, _, _ in pins}
+    unplaced = [b.getName() for b in block.getBTerms() if b.getName() not in placed_names]
+    if unplaced:
+        fail(f"ports with no place in the floorplan: {', '.join(unplaced)}")
+    if len(placed_names) != len(pins):
+        fail("a port is placed twice")
+
+    # met2 tracks
+    track_offset, track_pitch = 0.23, 0.46
+    pins = [(name, side, round(snap(x, track_pitch, origin=track_offset), 3)) for name, side, x in pins]
+    if min(x for _, _, x in pins) < 0 or max(x for _, _, x in pins) > width:
+        fail("pins run off the die")
+
+    return {
+        "die": [0.0, 0.0, width, height],
+        "core": [core_x0, core_y0, core_x1, core_y1],
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "estimated_utilisation": round((cell_area + macro_area + tap_share * (
+            (core_x1 - core_x0) * (core_y1 - core_y0) - macro_area)) / ((core_x1 - core_x0) * (core_y1 - core_y0)), 4),
+        "gap_um": round(gap, 2), "edge_um": round(edge, 2),
+        "channel": [channel_y0, channel_y1],
+        "macros": macros, "blockages": blockages, "pins": pins, "pin_pitch_um": round(pitch, 3),
+    }
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def write_outputs(result, out):
+    die, core = result["die"], result["core"]
+    with open(os.path.join(out, "floorplan.mk"), "w") as mk:
+        mk.write("# Generated by flow/floorplan.py\n")
+        mk.write("export DIE_AREA  = " + " ".join(f"{v:.3f}" for v in die) + "\n")
+        mk.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
+
+    with open(os.path.join(out, "pins.tcl"), "w") as tcl:
+        tcl.write("# Generated by flow/floorplan.py\n")
+        for name, side, x in result["pins"]:
+            y = 0.0 if side == "S" else die[3]
+            tcl.write(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x} {y}}} "
+                      f"-pin_size {{{PIN_SIZE[0]} {PIN_SIZE[1]}}} -force_to_die_boundary\n")
+
+    with open(os.path.join(out, "macros.tcl"), "w") as tcl:
+        tcl.write("# Generated by flow/floorplan.py\n")
+        tcl.write("set block [ord::get_db_block]\n")
+        tcl.write("set dbu   [$block getDbUnitsPerMicron]\n\n")
+        for macro in result["macros"]:
+            tcl.write(f"# {macro['role']} {macro['index']}, row {macro['row']}\n")
+            tcl.write(f"set inst [$block findInst {{{macro['name']}}}]\n")
+            tcl.write(f"$inst setOrient {macro['orient']}\n")
+            tcl.write(f"$inst setLocation [expr {{round({macro['x']} * $dbu)}}] [expr {{round({macro['y']} * $dbu)}}]\n")
+            tcl.write("$inst setPlacementStatus FIRM\n\n")
+        tcl.write("# soft blockages over the gaps between macros\n")
+        for x0, y0, x1, y1 in result["blockages"]:
+            tcl.write(f"[odb::dbBlockage_create $block [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] "
+                      f"[expr {{round({x1:.3f} * $dbu)}}] [expr {{round({y1:.3f} * $dbu)}}]] setSoft\n")
+
+    with open(os.path.join(out, "floorplan.json"), "w") as handle:
+        json.dump(result, handle, indent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.db)
+    block = db.getChip().getBlock()
+    result = plan(db, block)
+    os.makedirs(args.out, exist_ok=True)
+    write_outputs(result, args.out)
+
+    die, core = result["die"], result["core"]
+    print(f"floorplan: die {die[2]:.1f} x {die[3]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+    print(f"floorplan: cells {result['cell_area_um2']:.0f} um2, macros {result['macro_area_um2']:.0f} um2, "
+          f"estimated utilisation {100 * result['estimated_utilisation']:.1f}%")
+    print(f"floorplan: macro gap {result['gap_um']} um, edge {result['edge_um']} um, "
+          f"channel {result['channel'][0]:.1f} to {result['channel'][1]:.1f} um")
+    for macro in result["macros"]:
+        print(f"floorplan: {macro['role']:6s} {macro['index']}  row {macro['row']}  {macro['orient']:2s}  "
+              f"({macro['x']:.2f}, {macro['y']:.2f})  {macro['name']}")
+    print(f"floorplan: {len(result['pins'])} pins, south pitch {result['pin_pitch_um']} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,145 @@
+# ============================================================================
+# flow.mk    flow targets from platform to GDS
+# ============================================================================
+#
+# make -f flow/flow.mk place          platform, synthesis, floorplan, placement
+# make -f flow/flow.mk final          through routing to 6_final.odb and GDS
+# make -f flow/flow.mk flow-ci        through global placement, with the checks
+
+FLOW_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_ROOT    := $(abspath $(dir $(FLOW_MK))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PYTHON_EXE   ?= python3
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS := 8
+FLOW_VARIANT := base
+
+export FLOW_HOME PDK_ROOT
+
+FLOW_PLATFORM  = $(FLOW_ROOT)/build/platform
+FLOW_RESULTS   = $(FLOW_BUILD)/results/sky130hd/raid_engine/$(FLOW_VARIANT)
+FLOW_LOGS      = $(FLOW_BUILD)/logs/sky130hd/raid_engine/$(FLOW_VARIANT)
+FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan
+FLOW_CHECKS    = $(FLOW_BUILD)/checks
+
+# A scratch netlist can stand in for the RTL: FLOW_VERILOG="a.sv b.sv".
+FLOW_VERILOG ?=
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+            WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+            NUM_CORES=$(FLOW_THREADS) \
+            $(if $(strip $(FLOW_VERILOG)),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
+
+FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS)
+
+.PHONY: platform synth floorplan global-place place cts global-route route final \
+        check-flow check-floorplan check-floorplan-test flow-ci clean-flow
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+platform:
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/make_platform.py --out $(FLOW_PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Synthesis and scan swap
+# ----------------------------------------------------------------------------
+
+synth: platform
+	$(FLOW_ORFS) synth
+	$(MAKE) -f $(FLOW_MK) $(FLOW_RESULTS)/1_synth.scan
+
+$(FLOW_RESULTS)/1_synth.scan: $(FLOW_RESULTS)/1_synth.odb
+	DB_FILE=$< $(FLOW_OPENROAD) -exit $(FLOW_ROOT)/flow/scan_swap.tcl \
+	  > $(FLOW_LOGS)/1_4_scan_swap.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_4_scan_swap.log; exit 1)
+	tail -8 $(FLOW_LOGS)/1_4_scan_swap.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: synth
+	mkdir -p $(FLOW_FLOORPLAN)
+	$(FLOW_OPENROAD) -python -exit $(FLOW_ROOT)/flow/floorplan.py \
+	  --db $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_FLOORPLAN) \
+	  > $(FLOW_LOGS)/2_0_floorplan_plan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_0_floorplan_plan.log; exit 1)
+	grep "^floorplan:" $(FLOW_LOGS)/2_0_floorplan_plan.log
+	$(FLOW_ORFS) floorplan
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global-place: floorplan
+	$(FLOW_ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(FLOW_ORFS) place
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(FLOW_ORFS) cts
+
+global-route: cts
+	$(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: global-route
+	$(FLOW_ORFS) route
+
+final: route
+	$(FLOW_ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-flow:
+	mkdir -p $(FLOW_CHECKS)
+	FLOW_DB=$(FLOW_CHECK_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  FLOW_PLATFORM_DIR=$(FLOW_PLATFORM)/sky130hd FLOW_CHECKS="constraints macros supplies" \
+	  $(FLOW_OPENROAD) -exit $(FLOW_ROOT)/scripts/check_flow.tcl \
+	  > $(FLOW_CHECKS)/check_flow.log 2>&1 || (grep -E "^(FAIL|PASS)|Error" $(FLOW_CHECKS)/check_flow.log; exit 1)
+	grep -E "^(FAIL|PASS)" $(FLOW_CHECKS)/check_flow.log
+	FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  FLOW_PLATFORM_DIR=$(FLOW_PLATFORM)/sky130hd FLOW_CHECKS="supplies grid" \
+	  $(FLOW_OPENROAD) -exit $(FLOW_ROOT)/scripts/check_flow.tcl \
+	  > $(FLOW_CHECKS)/check_grid.log 2>&1 || (grep -E "^(FAIL|PASS)|Error" $(FLOW_CHECKS)/check_grid.log; exit 1)
+	grep -E "^(FAIL|PASS)" $(FLOW_CHECKS)/check_grid.log
+
+check-floorplan:
+	mkdir -p $(FLOW_CHECKS)
+	$(FLOW_OPENROAD) -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_CHECK_DB) \
+	  --config $(FLOW_ROOT)/flow/config.mk > $(FLOW_CHECKS)/check_floorplan.log 2>&1 \
+	  || (grep -E "^(FAIL|PASS)|Error" $(FLOW_CHECKS)/check_floorplan.log; exit 1)
+	grep -E "^(FAIL|PASS)" $(FLOW_CHECKS)/check_floorplan.log
+
+# The case edits a copy of the placed database so that it breaks the
+# floorplan targets, and the check must reject it.
+check-floorplan-test:
+	mkdir -p $(FLOW_CHECKS)
+	FLOW_DB=$(FLOW_CHECK_DB) FLOW_OUT=$(FLOW_CHECKS)/bad_floorplan.odb \
+	  $(FLOW_OPENROAD) -exit $(FLOW_ROOT)/tests/cases/bad_floorplan.tcl
+	if $(FLOW_OPENROAD) -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
+	     --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_CHECKS)/bad_floorplan.odb \
+	     --config $(FLOW_ROOT)/flow/config.mk > $(FLOW_CHECKS)/bad_floorplan.log 2>&1; then \
+	  echo "check-floorplan-test: the check passed a bad floorplan"; exit 1; \
+	fi
+	grep -q "FAIL orientation" $(FLOW_CHECKS)/bad_floorplan.log
+	grep -q "FAIL pin order" $(FLOW_CHECKS)/bad_floorplan.log
+	@echo "check-floorplan-test: the bad floorplan was rejected"
+
+flow-ci: global-place
+	$(MAKE) -f $(FLOW_MK) check-flow check-floorplan check-floorplan-test
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
