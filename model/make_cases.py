@@ -3,9 +3,11 @@
 # make_cases.py    testbench case files from the reference model
 # ============================================================================
 #
-# Usage: make_cases.py [--check] [--out DIR]
+# Usage: make_cases.py [--check] [--out DIR] [--wait-entries N]
 # Writes tests/cases/geometry.hex and tests/cases/lock_script.hex, or with
-# --check regenerates them in memory and fails if the files differ.
+# --check regenerates them in memory and fails if the files differ. The lock
+# script is made for a wait list of N entries (default 8), which must equal
+# the engine's WAIT_ENTRIES.
 
 import argparse
 import os
@@ -178,21 +180,30 @@ def geometry_file(rng):
 #   07 expect counters: next four words, counter 4i+j in [32j+31:32j] of word i
 #   08 expect host completion: [9:0] tag, [13:10] status, [21:14] failed mask
 #   09 counters not specified: [15:0] mask, taken from the engine at the next check
+#   0a wait-list entries: [15:0] the size the script is made for, first step only
+#   0b expect full wait list: [15:0] lock waits, [47:32] lock acquires counted
+#      so far, [16] the request port held
 #   00 end
 
 STEP_MAP, STEP_SEND, STEP_WAIT, STEP_COMPLETE = 1, 2, 3, 4
 STEP_ISSUED, STEP_WAITING, STEP_COUNTERS, STEP_HOST, STEP_UNSPECIFIED = 5, 6, 7, 8, 9
+STEP_ENTRIES, STEP_FULL = 10, 11
 SETTLE = 80
+
+# Edges 0 to 8 and the skid register hold at most ten requests in front of
+# the lock input, so with more held the request port must be held too.
+PIPELINE_PLACES = 10
 
 
 class Script:
-    def __init__(self):
-        self.engine = rm.Engine()
+    def __init__(self, wait_entries):
+        self.engine = rm.Engine(wait_entries)
         self.engine.reset(core=True, apb=True)
         self.words = []
         self.notes = []
         self.sent = {}
         self.unspecified = 0
+        self.step(STEP_ENTRIES, wait_entries)
 
     def step(self, op, value=0, note=None):
         if note:
@@ -216,8 +227,15 @@ class Script:
         for tag in sorted(self.sent):
             if tag in issued:
                 self.step(STEP_ISSUED, tag)
-            elif tag in self.engine.waiting:
+            elif tag in self.engine.waiting or self.engine.is_held(tag):
                 self.step(STEP_WAITING, tag)
+
+    def expect_full(self):
+        assert self.engine.lock.full() and self.engine.held
+        port_held = len(self.engine.held) > PIPELINE_PLACES
+        c = self.engine.counters
+        self.step(STEP_FULL, (c[rm.EVENT_LOCK_WAITS] & 0xFFFF) | (int(port_held) << 16)
+                  | ((c[rm.EVENT_LOCK_ACQUIRES] & 0xFFFF) << 32))
 
     def complete(self, tag, error_members=0):
         """Every child of the request answers, one a cycle, in issue order."""
@@ -236,6 +254,7 @@ class Script:
         self.engine.host_cpls = []
 
     def counters(self):
+        assert not self.engine.held
         self.step(STEP_COUNTERS)
         c = self.engine.counters
         for i in range(4):
@@ -263,8 +282,18 @@ def same_set_stripes(volume, count, set_index=0):
     return found
 
 
-def lock_script(rng):
-    s = Script()
+def stripe_for(volume, set_index, check):
+    """A stripe below 2^29 whose lock key has the given set and check."""
+    high = check ^ ((volume & 15) << 16) ^ (volume >> 4)
+    low = set_index ^ (high & 0x1FF) ^ ((high >> 9) & 0x1FF) ^ (high >> 18) ^ volume
+    stripe = (high << 9) | (low & 0x1FF)
+    assert rm.lock_set_hash(volume, stripe) == set_index
+    assert rm.lock_check_hash(volume, stripe) == check
+    return stripe
+
+
+def lock_script(rng, wait_entries):
+    s = Script(wait_entries)
     volume = 3
     entry = rm.MapEntry(1, rm.LEVEL_RAID5, 6, 4, 0x1000, [0x21, 0x22, 0x23, 0x24, 0, 0, 0, 0])
     s.commit(volume, entry)
@@ -278,6 +307,19 @@ def lock_script(rng):
         tag += 1
         s.send(req, note)
         return req.tag
+
+    # WAIT_ENTRIES + 3 writes back to back to one held stripe fill the list,
+    # and the lock input holds the last three until hand-overs free entries
+    holder = write(9, note="WAIT_ENTRIES + 3 writes to one held stripe")
+    s.settle()
+    queued = [write(9, column=i % d, offset=i % size, length=1) for i in range(wait_entries + 3)]
+    s.settle(200)
+    s.expect_full()
+    for t in [holder] + queued:
+        s.complete(t)
+        s.settle(40)
+    s.expect_host()
+    s.counters()
 
     # collisions on one stripe wait and go in order; a read passes them
     first = write(5, note="collisions on one stripe")
@@ -328,14 +370,210 @@ def lock_script(rng):
     s.expect_host()
     s.counters()
 
-    # a full wait list: 24 + 3 writes back to back to one held stripe
-    holder = write(9, note="full wait list behind one held stripe")
+    # 24 + 3 writes back to back to the two held keys of one set, more than
+    # the largest wait list holds
+    key_a = stripe_for(volume, 77, 0x100)
+    key_b = stripe_for(volume, 77, 0x200)
+    holders = [write(key_a, note="full wait list behind the two held keys of one set"), write(key_b)]
     s.settle()
-    waiters = [write(9, column=i % d, offset=i % size, length=1) for i in range(27)]
+    waiters = [write(key_a if i % 3 != 1 else key_b, column=i % d, offset=i % size, length=1) for i in range(27)]
     s.settle(200)
-    for t in [holder] + waiters:
-        s.complete(t)
+    s.expect_full()
+    live = holders + waiters
+    while live:
+        issued = {t for t, _ in s.engine.issued}
+        ready = [t for t in live if t in issued]
+        done = ready[len(ready) - 1 if len(live) % 2 else 0]
+        live.remove(done)
+        s.complete(done)
         s.settle(40)
+    s.expect_host()
+    s.counters()
+
+    # a free key waits while an older waiter of its set exists
+    key_a = stripe_for(volume, 300, 0x11)
+    key_d = stripe_for(volume, 300, 0x22)
+    first = write(key_a, note="a free key waits behind an older waiter of its set")
+    s.settle()
+    second = write(key_a, column=1)
+    s.settle()
+    third = write(key_d)
+    s.settle()
+    for t in (first, second, third):
+        s.complete(t)
+        s.settle()
+
+    # a hand-over to another key changes what the other waiters see held
+    key_a, key_b, key_c = (stripe_for(volume, 301, c) for c in (0x31, 0x32, 0x33))
+    a1 = write(key_a, note="hand-over to another key")
+    b1 = write(key_b)
+    s.settle()
+    c1 = write(key_c)
+    a2 = write(key_a, column=1)
+    c2 = write(key_c, column=2)
+    s.settle()
+    for t in (a1, b1, c1, a2, c2):
+        s.complete(t)
+        s.settle()
+    s.expect_host()
+    s.counters()
+
+    # every bit of the lock hashes: neighbouring sets and checks stay apart
+    used = set()
+    cases = []
+    for bit in range(9):
+        base = next(x for x in range(0x40, 512) if not x & (1 << bit) and x not in used
+                    and (x | (1 << bit)) not in used)
+        used.update((base, base | (1 << bit)))
+        cases.append([(base, 0x5001), (base, 0x5002), (base | (1 << bit), 0x5003)])
+    for bit in range(20):
+        base = next(x for x in range(0x40, 512) if x not in used)
+        used.add(base)
+        cases.append([(base, 0x0A5A5), (base, 0x0A5A5 ^ (1 << bit))])
+    hashed = []
+    note = "every bit of the set and check hashes"
+    for case in cases:
+        for set_index, check in case:
+            hashed.append(write(stripe_for(volume, set_index, check), note=note))
+            note = None
+    s.settle(120)
+    for t in hashed:
+        s.complete(t)
+    s.settle()
+    s.expect_host()
+    s.counters()
+
+    # waiters placed in wait-list entries 0 to 6: fillers of another set take
+    # the lower entries first. The list never fills at its smallest size (8),
+    # where a full list would hold the last write at the lock input.
+    def drain(tags):
+        for t in tags:
+            s.complete(t)
+            s.settle(40)
+
+    for entry in range(7):
+        key_y = stripe_for(volume, 303, 0x700)
+        key_a = stripe_for(volume, 304, 0x701)
+        key_d = stripe_for(volume, 304, 0x702)
+        holder_y = write(key_y, note="older waiter in entry %d, free key behind it" % entry)
+        holder_a = write(key_a)
+        s.settle(40)
+        fillers = [write(key_y, column=1) for _ in range(entry)]
+        a2 = write(key_a, column=1)
+        s.settle(40)
+        d1 = write(key_d)
+        s.settle(40)
+        drain([holder_a, a2, d1, holder_y] + fillers)
+
+    for entry in range(1, 7):
+        key_y = stripe_for(volume, 305, 0x710)
+        key_a, key_b, key_k = (stripe_for(volume, 306, c) for c in (0x711, 0x712, 0x713))
+        holder_y = write(key_y, note="a waiter in entry 0 after reuse, its key waiting in entry %d" % entry)
+        a1 = write(key_a)
+        b1 = write(key_b)
+        s.settle(40)
+        w0 = write(key_a, column=1)
+        s.settle(40)
+        fillers = [write(key_y, column=1) for _ in range(entry - 1)]
+        w1 = write(key_k)
+        s.settle(40)
+        s.complete(a1)
+        s.settle(40)
+        w2 = write(key_k, column=1)
+        s.settle(40)
+        drain([b1, w0, w1, w2, holder_y] + fillers)
+
+    # a same-key hand-over leaves the next waiter of that key ineligible
+    key_a, key_b = stripe_for(volume, 307, 0x721), stripe_for(volume, 307, 0x722)
+    a1 = write(key_a, note="a same-key hand-over and the other way's release")
+    b1 = write(key_b)
+    s.settle(40)
+    a2 = write(key_a, column=1)
+    a3 = write(key_a, column=2)
+    s.settle(40)
+    drain([a1, b1, a2, a3])
+    s.expect_host()
+    s.counters()
+
+    # random writes to four keys of one set, holders completed in any order
+    keys = [stripe_for(volume, 302, 0x400 + k) for k in range(4)]
+    live = []
+    note = "random writes to four keys of one set"
+    for step in range(60):
+        for _ in range(rng.randint(0, 3) if len(live) < 6 else 0):
+            live.append(write(rng.choice(keys), column=rng.randrange(d), note=note))
+            note = None
+        s.settle(40)
+        issued = {t for t, _ in s.engine.issued}
+        holding = [t for t in live if t in issued]
+        if holding and rng.random() < 0.6:
+            done = rng.choice(holding)
+            live.remove(done)
+            s.complete(done)
+    while live:
+        s.settle(40)
+        issued = {t for t, _ in s.engine.issued}
+        done = [t for t in live if t in issued][0]
+        live.remove(done)
+        s.complete(done)
+    s.settle()
+    s.expect_host()
+    s.counters()
+
+    # the lock model's cases on volume 0: stripe a + 512b has set a ^ b and check b
+    small = rm.MapEntry(1, rm.LEVEL_RAID5, 3, 3, 0x800, [0x31, 0x32, 0x33, 0, 0, 0, 0, 0])
+    s.commit(0, small)
+
+    def write0(stripe, note=None):
+        nonlocal tag
+        req = rm.Request(rm.OP_WRITE, 0, 16 * stripe, 8, tag)
+        tag += 1
+        s.send(req, note)
+        return req.tag
+
+    # an entry written at the capture edge still holds its key
+    a = write0(60, "a waiter written at the capture edge keeps its key")
+    z = write0(573)
+    s.settle()
+    b = write0(60)
+    x = write0(60)
+    s.settle()
+    for t in (a, z, b, x):
+        s.complete(t)
+        s.settle()
+
+    # a key held in the other way blocks its waiter, and a free key queues behind it
+    a = write0(5, "a key held in the other way")
+    b = write0(516)
+    s.settle()
+    c = write0(5)
+    s.settle()
+    s.complete(b)
+    s.settle()
+    d2 = write0(1031)
+    s.settle()
+    for t in (a, c, d2):
+        s.complete(t)
+        s.settle()
+    s.expect_host()
+    s.counters()
+
+    # three hosts write stripes 5, 516 and 1031 again as soon as they complete
+    hosts = {5: write0(5, "three hosts on one set"), 516: write0(516), 1031: write0(1031)}
+    for _ in range(8):
+        s.settle(40)
+        issued = {t for t, _ in s.engine.issued}
+        for stripe in (5, 516, 1031):
+            if hosts[stripe] in issued:
+                s.complete(hosts[stripe])
+                hosts[stripe] = write0(stripe)
+    while hosts:
+        s.settle(40)
+        issued = {t for t, _ in s.engine.issued}
+        for stripe in list(hosts):
+            if hosts[stripe] in issued:
+                s.complete(hosts.pop(stripe))
+    s.settle()
     s.expect_host()
     s.counters()
 
@@ -387,10 +625,10 @@ def lock_script(rng):
 # Main
 # ============================================================================
 
-def generate():
+def generate(wait_entries):
     return {
         "tests/cases/geometry.hex": geometry_file(random.Random(2024)),
-        "tests/cases/lock_script.hex": lock_script(random.Random(7)),
+        "tests/cases/lock_script.hex": lock_script(random.Random(7), wait_entries),
     }
 
 
@@ -398,9 +636,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--out", default=ROOT)
+    parser.add_argument("--wait-entries", type=int, default=rm.WAIT_ENTRIES)
     args = parser.parse_args()
+    if not 8 <= args.wait_entries <= 24:
+        parser.error("--wait-entries must be 8 to 24")
     rm.self_test()
-    files = generate()
+    files = generate(args.wait_entries)
     failed = False
     for path, text in files.items():
         full = os.path.join(args.out, path)

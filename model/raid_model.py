@@ -54,6 +54,7 @@ EVENTS = 16
 TAGS = 1024
 LOCK_SETS = 512
 PORTS = 4
+WAIT_ENTRIES = 8
 
 
 def field_get(word, low, width):
@@ -353,9 +354,13 @@ def children_count(entry, req):
 class StripeLock:
     """Two ways a set; waiters in age order; hand-over on release."""
 
-    def __init__(self):
+    def __init__(self, entries=WAIT_ENTRIES):
+        self.entries = entries
         self.ways = {}
         self.waiters = []
+
+    def full(self):
+        return len(self.waiters) >= self.entries
 
     def held(self, key):
         set_index, check = key
@@ -364,6 +369,7 @@ class StripeLock:
     def acquire(self, key, owner):
         """Returns the handle, or None when the acquire waits."""
         set_index, check = key
+        assert not self.full()
         older = any(k[0] == set_index for k, _ in self.waiters)
         if not self.held(key) and not older:
             for way in (0, 1):
@@ -401,15 +407,18 @@ class Context:
 class Engine:
     """Transaction-level engine: every step runs to quiescence."""
 
-    def __init__(self):
+    def __init__(self, wait_entries=WAIT_ENTRIES):
+        self.wait_entries = wait_entries
         self.map = [MapEntry() for _ in range(256)]
         self.counters = [0] * EVENTS
         self.generation = 0
-        self.lock = StripeLock()
+        self.lock = StripeLock(wait_entries)
         self.contexts = {}
         self.issued = []
         self.host_cpls = []
         self.waiting = {}
+        self.held = []
+        self.admitting = False
 
     def reset(self, core=True, apb=False):
         if core and apb:
@@ -417,15 +426,17 @@ class Engine:
         if core:
             self.map = [MapEntry() for _ in range(256)]
             self.counters = [0] * EVENTS
-            self.lock = StripeLock()
+            self.lock = StripeLock(self.wait_entries)
             self.contexts = {}
             self.waiting = {}
+            self.held = []
             self.generation = (self.generation + 1) & 3
 
     def count(self, event, amount=1):
         self.counters[event] = (self.counters[event] + amount) & 0xFFFFFFFF
 
     def commit(self, index, entry):
+        assert not self.held
         self.map[index] = entry
         self.count(EVENT_MAP_COMMITS)
 
@@ -433,6 +444,12 @@ class Engine:
         """Accepts a host request; returns its issue cycles if issued now."""
         self.count(EVENT_REQUESTS)
         entry = self.map[req.volume]
+        if self.held or self.lock.full():
+            self.held.append((req, entry))
+            return []
+        return self._enter(req, entry)
+
+    def _enter(self, req, entry):
         status, groups, key = expand(entry, req)
         if status is not None:
             event = {STATUS_BAD_REQUEST: EVENT_BAD_REQUEST,
@@ -452,6 +469,20 @@ class Engine:
             return []
         self._issue(req, groups, handle)
         return groups
+
+    def _admit(self):
+        # Requests stay in order at the lock input while every wait-list
+        # entry holds a waiter, so each freed entry lets the next one in.
+        if self.admitting:
+            return
+        self.admitting = True
+        while self.held and not self.lock.full():
+            req, entry = self.held.pop(0)
+            self._enter(req, entry)
+        self.admitting = False
+
+    def is_held(self, tag):
+        return any(req.tag == tag for req, _ in self.held)
 
     def _issue(self, req, groups, handle):
         old = self.contexts.get(req.tag)
@@ -475,6 +506,7 @@ class Engine:
             self.count(EVENT_LOCK_HANDOVERS)
             req, groups = self.waiting.pop(owner)
             self._issue(req, groups, new_handle)
+            self._admit()
 
     def _host_cpl(self, tag, status, failed_mask):
         self.host_cpls.append((tag, status, failed_mask))
@@ -599,6 +631,28 @@ def self_test():
     assert lock.acquire(a, "a2") is None
     assert lock.release(ha) == ("c1", ha)
     assert lock.release(hb) == ("a2", hb)
+
+    # a full wait list holds every later request at the lock input
+    eng = Engine(wait_entries=2)
+    eng.reset()
+    eng.commit(1, e)
+    for tag in range(1, 6):
+        eng.submit(Request(OP_WRITE, 1, 0, 8, tag))
+    eng.submit(Request(OP_READ, 1, 0, 8, 6))
+    assert [t for t, _ in eng.issued] == [1]
+    assert sorted(eng.waiting) == [2, 3] and [r.tag for r, _ in eng.held] == [4, 5, 6]
+    assert eng.counters[EVENT_LOCK_ACQUIRES] == 3 and eng.counters[EVENT_LOCK_WAITS] == 2
+    eng.complete([(1, m, 0, eng.generation) for m in (0, 3, 0, 3)])
+    assert [t for t, _ in eng.issued] == [1, 2]
+    assert sorted(eng.waiting) == [3, 4] and [r.tag for r, _ in eng.held] == [5, 6]
+
+    # with the list full of waiters on the other way's key, a release frees its way
+    lock = StripeLock(2)
+    ha = lock.acquire(a, "a1")
+    hb = lock.acquire(b, "b1")
+    assert lock.acquire(b, "b2") is None and lock.acquire(b, "b3") is None
+    assert lock.full()
+    assert lock.release(ha) is None and ha not in lock.ways
     return True
 
 

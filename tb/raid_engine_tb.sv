@@ -14,7 +14,6 @@ module raid_engine_tb;
   // ==========================================================================
 
   localparam int WHEEL          = 256;
-  localparam int MAX_WAIT       = 24;
   localparam int SWEEP_CYCLES   = 512;
   localparam int SWEEP_LIMIT    = 531;
   localparam int RESET_NS       = 200;
@@ -549,6 +548,8 @@ module raid_engine_tb;
     int id;
     count(EVENT_DRIVE_CPL);
     completions_taken++;
+    if (verbose) $display("%0d: completion tag %0d member %0d status %0d gen %0d record %0d", cycle, item.cpl.tag,
+                          item.cpl.member, item.cpl.status, item.cpl.generation, item.record);
     if (item.record >= 0 && item.old_read) begin
       records[item.record].old_reads_done++;
       if (records[item.record].old_reads_done >= int'(records[item.record].info.old_reads)) unblock(item.record);
@@ -624,6 +625,7 @@ module raid_engine_tb;
     logic [3:0] status;
     count(EVENT_HOST_CPL);
     host_completions++;
+    if (verbose) $display("%0d: host completion tag %0d status %0d mask %02x", cycle, cpl.tag, cpl.status, cpl.failed_mask);
     if (cpl.reserved != 0) fail($sformatf("host completion reserved bits %0x", cpl.reserved));
     id = tag_owner[cpl.tag];
     if (immediate_owner[cpl.tag] >= 0 && cpl.status == records[immediate_owner[cpl.tag]].info.status) begin
@@ -758,7 +760,7 @@ module raid_engine_tb;
         next_hreq_data = host_queue[0];
       end else begin
         next_hreq_valid = 1'b0;
-        next_hreq_data = '0;
+        next_hreq_data = {$urandom, $urandom, $urandom, $urandom};
       end
 
       for (int p = 0; p < 4; p++) begin
@@ -781,9 +783,11 @@ module raid_engine_tb;
       end
       bank_turn = bank_turn + 2'd2;
       next_dcpl_valid[0] = offer_valid[0];
-      next_dcpl_data[0] = offer_valid[0] ? 64'(offer[0].cpl) : 64'd0;
+      // An idle port carries a copy of the other port's completion, which the
+      // engine must not take as a second one.
+      next_dcpl_data[0] = offer_valid[0] ? 64'(offer[0].cpl) : offer_valid[1] ? 64'(offer[1].cpl) : {$urandom, $urandom};
       next_dcpl_valid[1] = offer_valid[1];
-      next_dcpl_data[1] = offer_valid[1] ? 64'(offer[1].cpl) : 64'd0;
+      next_dcpl_data[1] = offer_valid[1] ? 64'(offer[1].cpl) : offer_valid[0] ? 64'(offer[0].cpl) : {$urandom, $urandom};
 
       case (hcpl_mode)
         0: next_hcpl_ready = 1'b1;
@@ -1347,9 +1351,11 @@ module raid_engine_tb;
     end
   endtask
 
-  // The first joint reset; no output is judged before it acts.
+  // The first joint reset; no output is judged before it acts. Both resets
+  // are high for three APB cycles first, so that the synchronised resets are
+  // high whatever the start state and fall with the ports.
   task automatic power_on();
-    #2.0;
+    #60.0;
     rst_n = 1'b0;
     presetn = 1'b0;
     core_resetting = 1'b1;
@@ -1661,7 +1667,7 @@ module raid_engine_tb;
   // Test: lock
   // ==========================================================================
 
-  localparam int SCRIPT_WORDS = 4096;
+  localparam int SCRIPT_WORDS = 16384;
 
   logic [127:0] script_words [SCRIPT_WORDS];
 
@@ -1695,6 +1701,47 @@ module raid_engine_tb;
     held_queue = keep;
   endtask
 
+  int script_entries;
+  bit size_checked;
+
+  // The script is made for one wait-list size. The engine's size is seen
+  // only at its ports, as the waits counted before it holds its lock input,
+  // because a netlist has no parameter to read.
+  task automatic expect_full_list(int step, logic [127:0] word);
+    logic [31:0] value[EVENTS];
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    int model_waits;
+    int model_acquires;
+    int taken;
+    model_waits = int'(word[15:0]);
+    model_acquires = int'(word[47:32]);
+    if (word[16] && (hreq_ready || host_queue.size() == 0))
+      fail($sformatf("script step %0d: the request port is not held behind the full wait list", step));
+    apb_access(ADDR_SNAPSHOT, 1'b1, 32'h0, unused, error, 1'b0, waits);
+    if (error) fail($sformatf("script step %0d: snapshot ended with pslverr", step));
+    for (int i = 0; i < EVENTS; i++) apb_read(ADDR_COUNT + 12'(4 * i), value[i]);
+    taken = int'(value[EVENT_LOCK_WAITS]) - (model_waits - script_entries);
+    if (size_checked && int'(value[EVENT_LOCK_WAITS]) != model_waits)
+      fail($sformatf("script step %0d: %0d lock waits behind the full wait list, expected %0d", step,
+                     value[EVENT_LOCK_WAITS], model_waits));
+    if (!size_checked && int'(value[EVENT_LOCK_WAITS]) != model_waits) begin
+      string size;
+      size = taken >= script_entries + 3 ? $sformatf("at least %0d", taken) : $sformatf("%0d", taken);
+      fail($sformatf("lock script made for %0d wait-list entries, but the engine took %s waiters before it held its lock input: WAIT_ENTRIES differs, make the script again with model/make_cases.py --wait-entries set to it",
+                     script_entries, size));
+      finished = 1'b1;
+      $display("BENCH FAIL wait-list size differs from the lock script, run stopped");
+      $finish;
+      return;
+    end
+    size_checked = 1'b1;
+    if (int'(value[EVENT_LOCK_ACQUIRES]) != model_acquires)
+      fail($sformatf("script step %0d: %0d acquires reached the lock decision behind the full wait list, expected %0d",
+                     step, value[EVENT_LOCK_ACQUIRES], model_acquires));
+  endtask
+
   task automatic run_script(string path);
     int index;
     int step;
@@ -1704,6 +1751,12 @@ module raid_engine_tb;
     step = 0;
     for (int i = 0; i < SCRIPT_WORDS; i++) script_words[i] = '0;
     $readmemh(path, script_words);
+    if (script_words[0][127:120] != 8'h0a || script_words[0][15:0] == 16'd0) begin
+      fail($sformatf("%s does not start with its wait-list size", path));
+      return;
+    end
+    script_entries = int'(script_words[0][15:0]);
+    size_checked = 1'b0;
     hold_completions = 1'b1;
     lock_counts_exact = 1'b1;
     forever begin
@@ -1711,6 +1764,14 @@ module raid_engine_tb;
       step++;
       case (word[127:120])
         8'h00: break;
+        8'h0a: begin
+          if (index != 0) bench_error($sformatf("script step %0d: wait-list size after the first step", step));
+          index++;
+        end
+        8'h0b: begin
+          expect_full_list(step, word);
+          index++;
+        end
         8'h01: begin
           map_commit(word[7:0], map_entry_t'(script_words[index + 1]));
           index += 2;
@@ -1817,9 +1878,65 @@ module raid_engine_tb;
     end
   endtask
 
+  // A stripe below 2^29 whose lock key has the given set and check.
+  function automatic longint unsigned stripe_for(int volume, int set_index, int check);
+    logic [19:0] high;
+    logic [8:0]  low;
+    logic [7:0]  vol;
+    vol = 8'(volume);
+    high = 20'(check) ^ {vol[3:0], 16'd0} ^ {16'd0, vol[7:4]};
+    low = 9'(set_index) ^ high[8:0] ^ high[17:9] ^ {7'd0, high[19:18]} ^ {1'b0, vol};
+    return {35'd0, high, low};
+  endfunction
+
+  // A full set: its way-0 holder is released in the slot where a third key
+  // acquires. The third key must not take the way that is still held.
+  task automatic full_set_slot_sweep();
+    longint unsigned stripe_x;
+    longint unsigned stripe_b;
+    longint unsigned stripe_c;
+    int tag;
+    int id;
+    tag = 400;
+    for (int offset = -4; offset <= 16; offset++) begin
+      stripe_x = stripe_for(6, 100 + offset, 1);
+      stripe_b = stripe_for(6, 100 + offset, 2);
+      stripe_c = stripe_for(6, 100 + offset, 3);
+      hold_completions = 1'b1;
+      id = records.size();
+      send_request(raid5_request(6, stripe_x, 1, tag));
+      send_request(raid5_request(6, stripe_b, 1, tag + 1));
+      wait_sent(id + 1);
+      if (offset < 0) begin
+        release_tag(tag, 8'h00, 1);
+        cycles(-offset);
+        send_request(raid5_request(6, stripe_c, 1, tag + 2));
+      end else begin
+        send_request(raid5_request(6, stripe_c, 1, tag + 2));
+        while (records.size() <= id + 2) @(tick);
+        cycles(offset);
+        release_tag(tag, 8'h00, 1);
+      end
+      wait_sent(id + 2);
+      // the way of B is still held, so a second write to B waits
+      send_request(raid5_request(6, stripe_b, 1, tag + 3));
+      cycles(40);
+      if (records[id + 3].issued != 0) fail($sformatf("full set sweep at offset %0d: B taken twice", offset));
+      release_tag(tag + 2, 8'h00, 1);
+      release_tag(tag + 1, 8'h00, 1);
+      wait_sent(id + 3);
+      release_tag(tag + 3, 8'h00, 1);
+      hold_completions = 1'b0;
+      wait_idle("full set sweep");
+      tag += 4;
+    end
+  endtask
+
   task automatic wait_sent(int id);
     int waited;
     waited = 0;
+    while (records.size() <= id) @(tick);
+    if (records[id].info.status != NO_STATUS) bench_error($sformatf("request %0d has no children to wait for", id));
     while (records.size() <= id || records[id].issued != int'(records[id].info.children)) begin
       @(tick);
       if (++waited > 2000) begin
@@ -1829,10 +1946,160 @@ module raid_engine_tb;
     end
   endtask
 
+  // Volume 0 of the lock script: RAID-5 of three members and 8-block strips,
+  // where stripe a + 512b has lock set a ^ b and check b.
+  function automatic host_req_t small_write(longint unsigned stripe, int tag);
+    return make_request(OP_WRITE, 0, stripe * 16, 8, tag);
+  endfunction
+
+  function automatic int waited(int id);
+    return int'(records[id].first_child_cycle - records[id].accept_cycle) > 16;
+  endfunction
+
+  // The release of stripe 9 reaches the lock in the slot where stripe 1031
+  // takes way 0 of set 5. Neither waits, and the release is not lost.
+  task automatic lock_case_port0();
+    int id;
+    for (int offset = 0; offset < 8; offset++) begin
+      hold_completions = 1'b1;
+      id = records.size();
+      send_request(small_write(9, 500));
+      send_request(small_write(5, 501));
+      send_request(small_write(516, 502));
+      wait_sent(id + 2);
+      release_tag(501, 8'h00, 1);
+      cycles(40);
+      send_request(small_write(1031, 503));
+      while (records.size() <= id + 3) @(tick);
+      cycles(offset);
+      release_tag(500, 8'h00, 1);
+      wait_sent(id + 3);
+      if (waited(id + 3)) fail($sformatf("port 0 case at offset %0d: stripe 1031 waited", offset));
+      cycles(40);
+      send_request(small_write(9, 504));
+      wait_sent(id + 4);
+      if (waited(id + 4)) fail($sformatf("port 0 case at offset %0d: the release of stripe 9 was lost", offset));
+      release_tag(502, 8'h00, 1);
+      release_tag(503, 8'h00, 1);
+      release_tag(504, 8'h00, 1);
+      hold_completions = 1'b0;
+      wait_idle("port 0 case");
+    end
+  endtask
+
+  // A second write to stripe 60 offered 1 to 4 cycles after the first waits.
+  task automatic lock_case_forwarding();
+    int id;
+    for (int gap = 1; gap <= 4; gap++) begin
+      hold_completions = 1'b1;
+      id = records.size();
+      send_request(small_write(60, 510));
+      while (records.size() <= id) @(tick);
+      cycles(gap - 1);
+      send_request(small_write(60, 511));
+      wait_sent(id);
+      cycles(40);
+      if (records[id + 1].issued != 0) fail($sformatf("forwarding case at gap %0d: the second write did not wait", gap));
+      release_tag(510, 8'h00, 1);
+      wait_sent(id + 1);
+      release_tag(511, 8'h00, 1);
+      hold_completions = 1'b0;
+      wait_idle("forwarding case");
+    end
+  endtask
+
+  // Writes to stripes 60 and 573 of set 60 behind a holder of 60 whose
+  // release is swept around them.
+  task automatic lock_case_capture();
+    int id;
+    for (int offset = 0; offset < 8; offset++) begin
+      hold_completions = 1'b1;
+      id = records.size();
+      send_request(small_write(60, 520));
+      wait_sent(id);
+      send_request(small_write(60, 521));
+      send_request(small_write(573, 522));
+      while (records.size() <= id + 2) @(tick);
+      cycles(offset);
+      release_tag(520, 8'h00, 1);
+      // stripe 573 may wait behind the waiter of 60 until the next release
+      wait_sent(id + 1);
+      release_tag(521, 8'h00, 1);
+      wait_sent(id + 2);
+      release_tag(522, 8'h00, 1);
+      hold_completions = 1'b0;
+      wait_idle("capture case");
+    end
+  endtask
+
+  // A granted waiter goes out within a few cycles under a full request stream.
+  task automatic lock_case_stream();
+    int id;
+    longint start;
+    hold_completions = 1'b1;
+    id = records.size();
+    send_request(small_write(5, 530));
+    send_request(small_write(5, 531));
+    wait_sent(id);
+    hold_completions = 1'b0;
+    for (int i = 0; i < 300; i++) send_request(make_request(OP_READ, 0, 64'(i) * 16 + 64'h10000, 8, 600 + i));
+    cycles(60);
+    start = cycle;
+    release_tag(530, 8'h00, 1);
+    wait_sent(id + 1);
+    if (host_queue.size() == 0) bench_error("the read stream ended before the waiter was granted");
+    if (records[id + 1].first_child_cycle - start > 40)
+      fail($sformatf("a granted waiter took %0d cycles under a full request stream", records[id + 1].first_child_cycle - start));
+    wait_idle("stream case");
+  endtask
+
+  // Way 1 held in sets 30 to 37; new writes to stripes 30 to 37 take way 0
+  // while the holders of sets 40 to 47 release in the same cycles.
+  task automatic lock_case_burst();
+    int id;
+    int id_again;
+    hold_completions = 1'b1;
+    id = records.size();
+    for (int k = 0; k < 8; k++) send_request(small_write(64'(30 + k), 700 + k));
+    for (int k = 0; k < 8; k++) send_request(small_write(64'(542 + k), 710 + k));
+    wait_sent(id + 15);
+    for (int k = 0; k < 8; k++) release_tag(700 + k, 8'h00, 1);
+    cycles(60);
+    for (int k = 0; k < 8; k++) send_request(small_write(64'(40 + k), 720 + k));
+    wait_sent(id + 23);
+    for (int k = 0; k < 8; k++) send_request(small_write(64'(30 + k), 730 + k));
+    cycles(4);
+    for (int k = 0; k < 8; k++) release_tag(720 + k, 8'h00, 1);
+    for (int k = 0; k < 8; k++) wait_sent(id + 24 + k);
+    cycles(60);
+    id_again = records.size();
+    for (int k = 0; k < 8; k++) send_request(small_write(64'(40 + k), 740 + k));
+    for (int k = 0; k < 8; k++) begin
+      wait_sent(id_again + k);
+      if (waited(id_again + k)) fail($sformatf("burst case: stripe %0d still held", 40 + k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      release_tag(710 + k, 8'h00, 1);
+      release_tag(730 + k, 8'h00, 1);
+      release_tag(740 + k, 8'h00, 1);
+    end
+    hold_completions = 1'b0;
+    wait_idle("burst case");
+  endtask
+
   task automatic test_lock();
-    run_script("tests/cases/lock_script.hex");
+    string path;
+    if (!$value$plusargs("lock_script=%s", path)) path = "tests/cases/lock_script.hex";
+    run_script(path);
     wait_idle("lock script");
+    map_commit(8'd6, standard_entry(6));
+    lock_case_port0();
+    lock_case_forwarding();
+    lock_case_capture();
+    lock_case_stream();
+    lock_case_burst();
     release_slot_sweep();
+    full_set_slot_sweep();
     check_counters("lock");
   endtask
 
@@ -1864,6 +2131,60 @@ module raid_engine_tb;
     release_tag(tag, 8'h00, 1);
     while (inject[0].size() != 0 || inject[1].size() != 0 || offer_valid[0] || offer_valid[1]) @(tick);
     taken_cycles = int'(cycle - start);
+  endtask
+
+  // Move the held completion of a one-child request to a port.
+  function automatic void offer_held(int tag, int port);
+    foreach (held_queue[i])
+      if (int'(held_queue[i].cpl.tag) == tag) begin
+        inject[port].push_back(held_queue[i]);
+        held_queue.delete(i);
+        return;
+      end
+    bench_error($sformatf("no held completion of tag %0d", tag));
+  endfunction
+
+  // The banks are alike, so one pattern of completions gives the same
+  // dcpl1_ready trace whichever bank its tags select. With the host
+  // completion port held, completions come one every six cycles on port 0
+  // until the bank's host completions back up, then one a cycle on port 1
+  // until its queue is short of room. Completions must be held by the caller.
+  task automatic bank_stall_case();
+    string trace[4];
+    int taken[4];
+    for (int bank = 0; bank < 4; bank++) begin
+      int id;
+      longint start;
+      id = records.size();
+      for (int k = 0; k < 40; k++)
+        send_request(make_request(OP_READ, 0, 64'h200000 + 64'(k) * 64, 8, 256 + 4 * k + bank));
+      wait_sent(id + 39);
+      hcpl_mode = 2;
+      cycles(4);
+      trace[bank] = "";
+      for (int k = 0; k < 12; k++) begin
+        offer_held(256 + 4 * k + bank, 0);
+        repeat (6) begin
+          @(tick);
+          trace[bank] = {trace[bank], dcpl0_ready ? "1" : "0"};
+        end
+      end
+      start = port_taken[1];
+      for (int k = 12; k < 40; k++) offer_held(256 + 4 * k + bank, 1);
+      repeat (40) begin
+        @(tick);
+        trace[bank] = {trace[bank], dcpl1_ready ? "1" : "0"};
+      end
+      taken[bank] = int'(port_taken[1] - start);
+      hcpl_mode = 0;
+      wait_idle("bank stall");
+      if (verbose) $display("bank %0d: %0d taken one a cycle, ready %s", bank, taken[bank], trace[bank]);
+      if (bank > 0 && trace[bank] != trace[0])
+        fail($sformatf("a stalled bank %0d takes %0d completions one a cycle, bank 0 takes %0d", bank, taken[bank],
+                       taken[0]));
+    end
+    if (taken[0] == 0) fail("a stalled bank takes no completion one a cycle");
+    $display("completion: a stalled bank takes %0d completions one a cycle", taken[0]);
   endtask
 
   task automatic test_completion();
@@ -1913,6 +2234,9 @@ module raid_engine_tb;
     $display("completion: 32 completions of 8 tags in one bank retired within %0d cycles", last_child_cycle >= 0 ?
              int'(cycle - start) : 0);
 
+    // the same pattern of completions in each bank
+    bank_stall_case();
+
     // completions for free tags and of another generation, alone and in pairs
     inject_raw(0, 10'd700, 3'd1, 4'd0, generation);
     cycles(3);
@@ -1920,6 +2244,9 @@ module raid_engine_tb;
     inject_raw(1, 10'd702, 3'd2, 4'd0, generation);
     cycles(3);
     inject_raw(1, 10'd16, 3'd0, 4'd0, generation);
+    cycles(3);
+    inject_raw(0, 10'd705, 3'd1, 4'd0, generation);
+    inject_raw(1, 10'd705, 3'd2, 4'd0, generation);
     cycles(3);
     inject_raw(0, 10'd703, 3'd0, 4'd5, generation + 2'd1);
     inject_raw(1, 10'd703, 3'd1, 4'd0, generation + 2'd2);
@@ -2082,6 +2409,16 @@ module raid_engine_tb;
     apb_read(ADDR_STATUS, data);
     if (data[0]) fail("STATUS shows the core ready during its sweep");
     wait_core_ready("apb core reset");
+
+    // a command sent as the core reset asserts never completes
+    fork
+      pulse_reset(1'b1, 1'b0);
+      begin
+        @(negedge rst_n);
+        apb_write(ADDR_SNAPSHOT, 32'd0, 1'b1);
+      end
+    join
+    wait_core_ready("apb command at a core reset");
     for (int k = 0; k < 4; k++) apb_expect(ADDR_STAGE + 12'(4 * k), entry[32 * k +: 32], "staging word after a core reset");
     map_expect_invalid(8'd5, "entry after a core reset");
     check_counters("apb after core reset");
@@ -2135,6 +2472,12 @@ module raid_engine_tb;
         cycles(2000);
         if (dcpl0_ready && dcpl1_ready && open_completions > 40)
           fail("completion ports still ready while the host completion port is held");
+        // free-tag pairs in every bank wait in the queues and drain together
+        for (int k = 0; k < 8; k++) begin
+          inject_raw(0, 10'((next_tag + 500 + k) % TAGS), 3'd0, 4'd0, generation);
+          inject_raw(1, 10'((next_tag + 500 + k) % TAGS), 3'd1, 4'd0, generation);
+        end
+        cycles(100);
         hcpl_mode = 0;
       end
     join
@@ -2190,6 +2533,7 @@ module raid_engine_tb;
     id = records.size();
     send_request(raid5_request(6, 64'h5151, 1, 70));
     wait_sent(id);
+    if (waited(id)) fail("a stripe held before the core reset is still held after its sweep");
     send_request(raid5_request(6, 64'h5151, 1, 71));
     cycles(30);
     stale = 0;
