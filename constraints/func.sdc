@@ -179,6 +179,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $apb_word_capture
 # ============================================================================
 
 # The SRAM address and mask pins carry a 0.04 ns limit that no cell meets.
-# The flow reads a view without it, and this limit, which OpenSTA sets on
-# the design only, takes its place there and on every other pin.
-set_max_transition 0.50 [current_design]
+# The flow reads a view without it, where the view's default of 0.5 ns then
+# holds those pins. OpenSTA sets a limit on the design only, so this one is
+# the cells' own default, 1.5 ns; a design-wide 0.5 ns took repair_design
+# over an hour for 9,071 slew faults at placement.
+set_max_transition 1.50 [current_design]

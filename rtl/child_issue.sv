@@ -42,6 +42,11 @@ module child_issue
   localparam int SLOT_BITS  = $clog2(ISSUE_SETS);
   localparam int LANES_BITS = $bits(lane_t) * PORTS;
   localparam int RAID5_BITS = $bits(raid5_set_t);
+  localparam int SIZES_BITS = $bits(raid5_sizes_t);
+
+  if (RAID5_BITS + SIZES_BITS > LANES_BITS) begin : g_size_check
+    $error("child_issue: a RAID-5 set and its sizes exceed the lane field");
+  end
 
   // A RAID-5 set is held in the low bits of the lane field.
   typedef struct packed {
@@ -85,13 +90,18 @@ module child_issue
   logic [SLOT_BITS-1:0] write_slot;
   logic                 push;
 
+  logic [LANES_BITS-1:0] arriving_lanes;
+
+  assign arriving_lanes = iss_set.lanes;
+
   always_comb begin
     incoming.tag        = iss_set.tag;
     incoming.raid5      = iss_set.raid5;
     incoming.lane_valid = iss_set.lane_valid;
     incoming.body       = iss_set.lanes;
     if (iss_set.raid5) begin
-      incoming.body[RAID5_BITS-1:0] = iss_set.raid5_set;
+      incoming.body[RAID5_BITS-1:0]         = iss_set.raid5_set;
+      incoming.body[RAID5_BITS+:SIZES_BITS] = arriving_lanes[SIZES_BITS-1:0];
     end
   end
 
@@ -129,6 +139,7 @@ module child_issue
   logic [PORTS-1:0]  source_lane_valid;
   lane_t [PORTS-1:0] source_lanes;
   raid5_set_t        source_raid5_set;
+  raid5_sizes_t      source_sizes;
   logic [1:0]        source_phase;
 
   assign head_set          = held[head];
@@ -139,6 +150,7 @@ module child_issue
   assign source_lane_valid = from_buffer ? head_set.lane_valid : iss_set.lane_valid;
   assign source_lanes      = from_buffer ? head_set.body       : iss_set.lanes;
   assign source_raid5_set  = from_buffer ? head_set.body[RAID5_BITS-1:0] : iss_set.raid5_set;
+  assign source_sizes      = from_buffer ? head_set.body[RAID5_BITS+:SIZES_BITS] : arriving_lanes[SIZES_BITS-1:0];
   assign source_phase      = from_buffer ? phase               : 2'd0;
 
   // ==========================================================================
@@ -150,14 +162,6 @@ module child_issue
   logic [3:0]      strips;
   logic [4:0]      child_count;
   logic            single_strip;
-  logic [15:0]     strip_size;
-  logic [15:0]     strip_mask;
-  logic [15:0]     write_end;
-  logic [15:0]     first_piece;
-  logic [15:0]     last_piece;
-  logic [16:0]     offset_sum;
-  logic [31:0]     carry_mask;
-  logic [47:0]     first_lba;
   logic [47:0]     parity_lba;
   logic [15:0]     parity_length;
   logic [3:0]      old_reads;
@@ -168,30 +172,8 @@ module child_issue
   assign strips        = {1'b0, r5.strips};
   assign child_count   = {strips, 1'b0} + 5'd2;
   assign single_strip  = (r5.strips == 3'd1);
-  assign strip_size    = 16'd1 << r5.log2_strip;
-  assign strip_mask    = strip_size - 16'd1;
-
-  // piece lengths: first strip, whole middle strips, last strip
-  assign write_end     = (r5.first_offset + r5.length) & strip_mask;
-  assign first_piece   = single_strip ? r5.length : strip_size - r5.first_offset;
-  assign last_piece    = (write_end == 16'd0) ? strip_size : write_end;
-
-  // The offset is added to the low 16 bits only, and its carry flips the
-  // trailing ones of the high half and the zero above them. The mask is
-  // found from the base alone, in parallel with the add, so that the bypass
-  // path fits in a cycle. Written as an increment, synthesis shares it with
-  // the add and the carry ripples through all 48 bits.
-  assign offset_sum    = {1'b0, r5.stripe_base[15:0]} + {1'b0, r5.first_offset};
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      carry_mask[i] = &(r5.stripe_base[47:16] | (32'hffff_ffff << i));
-    end
-  end
-
-  assign first_lba     = {r5.stripe_base[47:16] ^ (carry_mask & {32{offset_sum[16]}}), offset_sum[15:0]};
-  assign parity_lba    = single_strip ? first_lba : r5.stripe_base;
-  assign parity_length = single_strip ? r5.length : strip_size;
+  assign parity_lba    = single_strip ? source_sizes.first_lba : r5.stripe_base;
+  assign parity_length = single_strip ? r5.length : source_sizes.strip_size;
 
   assign old_reads     = strips + 4'd1;
   assign last_cycle    = !source_raid5 || (source_phase == r5.strips[2:1]);
@@ -252,14 +234,14 @@ module child_issue
         expanded.drive_lba = parity_lba;
         expanded.length    = parity_length;
       end else if (strip == 4'd0) begin
-        expanded.drive_lba = first_lba;
-        expanded.length    = first_piece;
+        expanded.drive_lba = source_sizes.first_lba;
+        expanded.length    = source_sizes.first_piece;
       end else if (strip == strips - 4'd1) begin
         expanded.drive_lba = r5.stripe_base;
-        expanded.length    = last_piece;
+        expanded.length    = source_sizes.last_piece;
       end else begin
         expanded.drive_lba = r5.stripe_base;
-        expanded.length    = strip_size;
+        expanded.length    = source_sizes.strip_size;
       end
     end
 

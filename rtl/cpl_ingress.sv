@@ -104,12 +104,8 @@ module cpl_ingress
   logic [PORTS-1:0] failed;
   logic [7:0]       member_bit [PORTS];
   logic             same_tag;
-  queue_entry_t     first_entry;
-  queue_entry_t     second_entry;
-  logic [1:0]       first_bank;
-  logic [1:0]       second_bank;
-  logic             first_write;
-  logic             second_write;
+  queue_entry_t     merged_first;
+  queue_entry_t     merged_second;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_check
     assign live[port]       = capture_valid[port] && (capture_generation[port] == generation);
@@ -121,17 +117,57 @@ module cpl_ingress
   // Two completions of one tag become one decrement by two on port 0's slot.
   assign same_tag = live[0] && live[1] && (capture_tag[0] == capture_tag[1]);
 
-  assign first_write          = live[0];
-  assign first_bank           = capture_tag[0][1:0];
-  assign first_entry.address  = capture_tag[0][9:2];
-  assign first_entry.pair     = same_tag;
-  assign first_entry.mask     = member_bit[0] | (same_tag ? member_bit[1] : 8'd0);
+  assign merged_first.address  = capture_tag[0][9:2];
+  assign merged_first.pair     = same_tag;
+  assign merged_first.mask     = member_bit[0] | (same_tag ? member_bit[1] : 8'd0);
 
-  assign second_write         = live[1] && !same_tag;
-  assign second_bank          = capture_tag[1][1:0];
-  assign second_entry.address = capture_tag[1][9:2];
-  assign second_entry.pair    = 1'b0;
-  assign second_entry.mask    = member_bit[1];
+  assign merged_second.address = capture_tag[1][9:2];
+  assign merged_second.pair    = 1'b0;
+  assign merged_second.mask    = member_bit[1];
+
+  // ==========================================================================
+  // Checked registers
+  // ==========================================================================
+
+  // The queues sit by the parent banks, far from the ports, so the checked
+  // completions are registered before they are written.
+  queue_entry_t first_entry;
+  queue_entry_t second_entry;
+  logic [1:0]   first_bank;
+  logic [1:0]   second_bank;
+  logic         first_write;
+  logic         second_write;
+  logic         checked_clk;
+
+  clock_gate u_checked_gate (
+    .clk         (clk),
+    .enable      (|capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (checked_clk)
+  );
+
+  always_ff @(posedge checked_clk) begin
+    first_entry  <= merged_first;
+    second_entry <= merged_second;
+    first_bank   <= capture_tag[0][1:0];
+    second_bank  <= capture_tag[1][1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_write        <= 1'b0;
+      second_write       <= 1'b0;
+      event_drive_cpl    <= '0;
+      event_stale_cpl    <= '0;
+      event_member_error <= '0;
+    end else begin
+      first_write        <= live[0];
+      second_write       <= live[1] && !same_tag;
+      event_drive_cpl    <= 2'(capture_valid[0]) + 2'(capture_valid[1]);
+      event_stale_cpl    <= 2'(stale[0]) + 2'(stale[1]);
+      event_member_error <= 2'(failed[0]) + 2'(failed[1]);
+    end
+  end
 
   // ==========================================================================
   // Bank queues
@@ -146,6 +182,7 @@ module cpl_ingress
     queue_entry_t head;
     logic [4:0]   level;
     logic [1:0]   hit;
+    logic [1:0]   captured;
 
     assign bank_first[bank]  = first_write && (first_bank == 2'(bank));
     assign bank_second[bank] = second_write && (second_bank == 2'(bank));
@@ -171,12 +208,17 @@ module cpl_ingress
     assign queue_pair[bank]    = head.pair;
     assign queue_mask[bank]    = head.mask;
 
-    // Ready is a flop, so the queue must also hold the completions taken in
-    // this cycle and two more in the cycle that the new ready governs. The
+    // Ready is a flop, so the queue must also hold the completions in the
+    // capture registers, those taken in this cycle and two more in the cycle
+    // that the new ready governs. The
     // level is known early and the port data late, so the level is compared
     // for each number taken and the port data only selects.
+
+    // Completions in the capture registers count whether live or stale.
+    assign captured[0] = capture_valid[0] && (capture_tag[0][1:0] == 2'(bank));
+    assign captured[1] = capture_valid[1] && (capture_tag[1][1:0] == 2'(bank));
     assign level  = 5'(bank_count[bank]) + 5'(bank_first[bank]) + 5'(bank_second[bank])
-                  - 5'(queue_pop[bank]);
+                  + 5'(captured[0]) + 5'(captured[1]) - 5'(queue_pop[bank]);
     assign hit[0] = port_valid[0] && port_ready[0] && (port_data[0].tag[1:0] == 2'(bank));
     assign hit[1] = port_valid[1] && port_ready[1] && (port_data[1].tag[1:0] == 2'(bank));
 
@@ -199,13 +241,5 @@ module cpl_ingress
 
   assign dcpl0_ready = port_ready[0];
   assign dcpl1_ready = port_ready[1];
-
-  // ==========================================================================
-  // Events
-  // ==========================================================================
-
-  assign event_drive_cpl    = 2'(capture_valid[0]) + 2'(capture_valid[1]);
-  assign event_stale_cpl    = 2'(stale[0]) + 2'(stale[1]);
-  assign event_member_error = 2'(failed[0]) + 2'(failed[1]);
 
 endmodule

@@ -168,6 +168,15 @@ package raid_pkg;
     logic [7:0][7:0] members;
   } raid5_set_t;
 
+  // RAID-5 piece sizes and first LBA, worked out by the splitter and carried
+  // in the unused lane field of a RAID-5 set
+  typedef struct packed {
+    logic [47:0]     first_lba;
+    logic [15:0]     first_piece;
+    logic [15:0]     last_piece;
+    logic [15:0]     strip_size;
+  } raid5_sizes_t;
+
   // one set of children, as it leaves the splitter and enters the issue buffer
   typedef struct packed {
     logic [9:0]       tag;
@@ -222,5 +231,35 @@ package raid_pkg;
     return high[19:0] ^ high[39:20] ^ {16'd0, high[43:40]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The offset is added to the low 16 bits only, and its carry flips the
+  // trailing ones of the high half and the zero above them. The mask is
+  // found from the base alone, in parallel with the add. Written as an
+  // increment, synthesis shares it with the add and the carry ripples
+  // through all 48 bits.
+  function automatic raid5_sizes_t raid5_sizes(input raid5_set_t set);
+    raid5_sizes_t sizes;
+    logic         single;
+    logic [15:0]  strip_mask;
+    logic [15:0]  write_end;
+    logic [16:0]  offset_sum;
+    logic [31:0]  carry_mask;
+
+    single           = (set.strips == 3'd1);
+    sizes.strip_size = 16'd1 << set.log2_strip;
+    strip_mask       = sizes.strip_size - 16'd1;
+
+    // piece lengths: first strip, whole middle strips, last strip
+    write_end         = (set.first_offset + set.length) & strip_mask;
+    sizes.first_piece = single ? set.length : sizes.strip_size - set.first_offset;
+    sizes.last_piece  = (write_end == 16'd0) ? sizes.strip_size : write_end;
+
+    offset_sum = {1'b0, set.stripe_base[15:0]} + {1'b0, set.first_offset};
+    for (int i = 0; i < 32; i++) begin
+      carry_mask[i] = &(set.stripe_base[47:16] | (32'hffff_ffff << i));
+    end
+    sizes.first_lba = {set.stripe_base[47:16] ^ (carry_mask & {32{offset_sum[16]}}), offset_sum[15:0]};
+    return sizes;
+  endfunction
 
 endpackage

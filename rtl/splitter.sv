@@ -148,8 +148,13 @@ module splitter
                     (work_end_strip < {11'd0, set_strips}) ||
                     ((work_end_strip == {11'd0, set_strips}) && (work_end_offset == 15'd0));
 
-  assign output_free    = !lock_in_valid || lock_in_ready;
-  assign immediate_free = !imm_valid || imm_ready;
+  // Each output has a skid register, so the pipeline advance depends on
+  // flops alone and not on the lock stages' or the host port's ready.
+  logic lock_skid_valid;
+  logic imm_skid_valid;
+
+  assign output_free    = !lock_skid_valid;
+  assign immediate_free = !imm_skid_valid;
   assign emit           = work_valid && (immediate ? immediate_free : output_free);
   assign advance        = !work_valid || (emit && last_set);
   assign work_load      = advance && geo_valid;
@@ -331,7 +336,7 @@ module splitter
   end
 
   // ==========================================================================
-  // Output registers, edge 8
+  // Set request, edge 8
   // ==========================================================================
 
   lock_request_t set_request;
@@ -358,33 +363,79 @@ module splitter
     set_request.payload.raid5_set.members       = work_members;
   end
 
+  // ==========================================================================
+  // Skid registers
+  // ==========================================================================
+
+  logic          lock_take;
+  logic          imm_take;
+  logic          lock_emit;
+  logic          imm_emit;
+  lock_request_t lock_skid;
+  logic [3:0]    imm_skid_status;
+  logic [9:0]    imm_skid_tag;
+  logic          lock_skid_clk;
+  logic          imm_skid_clk;
+
+  assign lock_take = !lock_in_valid || lock_in_ready;
+  assign imm_take  = !imm_valid || imm_ready;
+  assign lock_emit = emit && !immediate;
+  assign imm_emit  = emit && immediate;
+
+  clock_gate u_lock_skid_gate (
+    .clk         (clk),
+    .enable      (lock_emit && !lock_take),
+    .test_enable (scan_en),
+    .gated_clk   (lock_skid_clk)
+  );
+
+  clock_gate u_imm_skid_gate (
+    .clk         (clk),
+    .enable      (imm_emit && !imm_take),
+    .test_enable (scan_en),
+    .gated_clk   (imm_skid_clk)
+  );
+
+  always_ff @(posedge lock_skid_clk) begin
+    lock_skid <= set_request;
+  end
+
+  always_ff @(posedge imm_skid_clk) begin
+    imm_skid_status <= work_status;
+    imm_skid_tag    <= work_tag;
+  end
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+
   logic output_clk;
   logic immediate_clk;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (emit && !immediate),
+    .enable      (lock_take && (lock_skid_valid || lock_emit)),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   clock_gate u_immediate_gate (
     .clk         (clk),
-    .enable      (emit && immediate),
+    .enable      (imm_take && (imm_skid_valid || imm_emit)),
     .test_enable (scan_en),
     .gated_clk   (immediate_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    lock_in <= set_request;
+    lock_in <= lock_skid_valid ? lock_skid : set_request;
   end
 
   logic [3:0] immediate_status;
   logic [9:0] immediate_tag;
 
   always_ff @(posedge immediate_clk) begin
-    immediate_status <= work_status;
-    immediate_tag    <= work_tag;
+    immediate_status <= imm_skid_valid ? imm_skid_status : work_status;
+    immediate_tag    <= imm_skid_valid ? imm_skid_tag    : work_tag;
   end
 
   always_comb begin
@@ -396,13 +447,17 @@ module splitter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_in_valid        <= 1'b0;
+      lock_skid_valid      <= 1'b0;
       imm_valid            <= 1'b0;
+      imm_skid_valid       <= 1'b0;
       event_crosses_stripe <= 1'b0;
       event_bad_volume     <= 1'b0;
       event_bad_request    <= 1'b0;
     end else begin
-      lock_in_valid        <= (lock_in_valid && !lock_in_ready) || (emit && !immediate);
-      imm_valid            <= (imm_valid && !imm_ready) || (emit && immediate);
+      lock_in_valid        <= !lock_take || lock_skid_valid || lock_emit;
+      lock_skid_valid      <= lock_skid_valid ? !lock_take : (lock_emit && !lock_take);
+      imm_valid            <= !imm_take || imm_skid_valid || imm_emit;
+      imm_skid_valid       <= imm_skid_valid ? !imm_take : (imm_emit && !imm_take);
       event_crosses_stripe <= emit && (work_status == STATUS_CROSSES_STRIPE);
       event_bad_volume     <= emit && (work_status == STATUS_BAD_VOLUME);
       event_bad_request    <= emit && (work_status == STATUS_BAD_REQUEST);

@@ -482,12 +482,22 @@ module stripe_lock
     .gated_clk   (iss_clk)
   );
 
+  // A RAID-5 set leaves with its piece sizes in the unused lane field, so
+  // that the child ports expand it within a cycle.
+  issue_set_t leave_set;
+
+  always_comb begin
+    leave_set = s2_waiter ? leave_payload : s2_payload;
+    if (leave_set.raid5) begin
+      leave_set.lanes = $bits(leave_set.lanes)'(raid5_sizes(leave_set.raid5_set));
+    end
+  end
+
   always_ff @(posedge iss_clk) begin
+    iss_set <= leave_set;
     if (s2_waiter) begin
-      iss_set    <= leave_payload;
       iss_handle <= leave_handle;
     end else begin
-      iss_set    <= s2_payload;
       iss_handle <= '{set: s2_set, way: grant_way};
     end
   end
