@@ -10,7 +10,7 @@ the sign-off limits. The review looked for faults in normal operation, at
 limits, on errors and mode changes, and against the area, timing and floorplan
 budgets, and each fault was shown with a concrete failing case. Cases R1 to
 R11 come from that review. The changes that followed were reviewed in the same
-way, and cases 5-1 to 5-6 come from that second review. Every fix below is part
+way, and cases S1 to S6 come from that second review. Every fix below is part
 of RAID Mapping Engine Specification and RAID Mapping Engine Interface.
 
 2. Findings
@@ -83,7 +83,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
      - Every child carries a 2-bit reset generation that advances at each
        release of the core reset. Completions of another generation are
        counted and dropped. The clearing of the generation was changed by
-       case 5-2.
+       case S2.
      - ``+test=reset`` (completions held across a core reset are dropped and
        counted)
    * - R6
@@ -147,7 +147,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        WAIT_ENTRIES and reported as a measured figure.
      - placed cell count in the run table at every placement and in the
        README targets table
-   * - 5-1
+   * - S1
      - An acquire writes its check to way 0 at set 5 while a release must clear
        way 0 at set 9 in the same slot. Both need port 0 of way 0, so one write
        is lost, and a lost release leaves a stripe locked for good.
@@ -157,7 +157,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        lock input so that it drains. Both kinds of write are forwarded.
      - ``+test=lock`` (an acquire and a release on one way in one slot), both
        lock models (release delay, and the fault run on the deferral)
-   * - 5-2
+   * - S2
      - The APB reset cleared the reset generation. An APB reset alone then
        dropped the completions of live children as stale, so their requests
        never completed, and a joint reset let stale completions match the new
@@ -168,7 +168,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        (integration rule).
      - ``+test=reset`` (``presetn`` alone in mid-traffic with children
        outstanding, and both resets together)
-   * - 5-3
+   * - S3
      - ``presetn`` is asynchronous to the core. Asserted while the core was
        writing a map entry, it could reset the core end of the command channel
        in the middle of the write and tear the entry.
@@ -178,7 +178,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        ``rst_n`` is synchronised into ``pclk`` for the APB end in the same way.
      - ``+test=reset`` (each reset in each cycle of an APB-to-core transfer,
        entry read back whole)
-   * - 5-4
+   * - S4
      - The host reuses the tag of an outstanding RAID-5 write. The allocation
        overwrote the context and with it the lock handle, so the lock was never
        released and every later write to that stripe waited for ever.
@@ -186,7 +186,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
      - An allocation over a valid lock holder's context sends the release of
        the old handle. A decrement past zero counts as reaching zero.
      - ``+test=completion`` (reuse of a RAID-5 write's tag)
-   * - 5-5
+   * - S5
      - A one-strip RAID-5 write sends read-old-data on port 0 and write-data on
        port 2 in the same cycle. On independent ports the write can reach the
        drive before the old read, and the parity is then computed from the new
@@ -197,7 +197,7 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        number of old reads (m + 1) in bits 95:92.
      - ``+test=geometry`` and ``+test=raid5`` (old_reads checked on every
        child)
-   * - 5-6
+   * - S6
      - A lock granted at edge 11 was allocated at the grant, with no
        guaranteed place in its parent bank. With a fast fabric the first
        completion could reach the bank before the allocation and be dropped as

@@ -62,9 +62,11 @@ wrappers                           ``sram_256x32``, ``sram_512x32``, ``clock_gat
 --------------------
 
 ``WAIT_ENTRIES`` sets the number of wait-list entries. It may take any value
-from 8 to 24 and defaults to 16. An entry costs about 375 cells, so the
-parameter moves the placed count by about 6,000 cells over its range. It is set
-after the first synthesis to bring the placed count nearest 35,000. A RAID-5
+from 8 to 24 and is set to 8. An entry costs about 600 cells after synthesis,
+so the parameter moves the count by about 11,000 cells over its range. It was
+set after the first synthesis to bring the placed count nearest 35,000. The
+first synthesis at 16 gave 44,620 cells and at 8 gave 38,779 (ten macros
+included), both above 35,000, so the smallest value was taken. A RAID-5
 write that must wait for its lock holds an entry until its set is sent, and the
 request port stalls while every entry is in use, so the collision throughput
 follows from this value.
@@ -509,7 +511,8 @@ Edge    Unit             Work
 9       ``stripe_lock``  lock set read on port 1 of both ways
 10      ``stripe_lock``  both ways captured
 11      ``stripe_lock``  tag compare, forwarding, grant or wait, write-back on port 0,
-                         and the release of the same slot
+                         and the release of the same slot; a leaving RAID-5 set gets
+                         its piece sizes and first LBA
 12      ``child_issue``  set enters the issue buffer, allocation accepted by its
                          bank, first children loaded into the port registers
 ======  ===============  ============================================================
@@ -568,6 +571,15 @@ The request port takes one request a cycle while nothing below holds it.
   deferred in the last slot, or a granted waiter needs a waiter slot (section
   6.3).
 * An immediate completion cannot be queued towards the host completion port.
+
+Each of the splitter's two outputs (towards the lock stages and towards the
+host completion port) has a skid register behind its output register, so the
+pipeline's advance at edges 1 to 7 depends on flops alone. The skid register
+takes the set that was emitted in the cycle in which the lock input or the
+host completion path first refused one, and the splitter emits nothing more
+until it has drained. A stall of the lock input therefore reaches
+``hreq_ready`` one cycle later, and one more request is held inside the engine
+than with a direct stall.
 * A map commit holds off the lookup of the entry that it writes, for one
   cycle.
 
@@ -609,8 +621,12 @@ completion of another generation is counted (``EVENT_STALE_CPL``) and dropped
 before it reaches a bank. Two completions of one tag in one cycle are merged
 into one operation that decrements the count by two and carries both members
 and statuses. Each completion, or merged pair, is written into the queue of its
-bank (bank = tag[1:0]). Each bank queue is eight entries deep and takes two
-entries a cycle, one from each port.
+bank (bank = tag[1:0]). The queues sit beside the parent banks, far from the
+ports, so the checked and merged completions are registered once more before
+they are written. Each bank queue is eight entries deep and takes two entries
+a cycle, one from each port. ``dcplN_ready`` is a flop, and it is high only
+while every bank queue has room for the completions in the capture and
+checked registers, those taken in the current cycle and two more.
 
 Each bank of ``parent_table`` runs a read, capture and write-back pipeline with
 forwarding, one operation a cycle. The context is read on port 1 of the bank's
@@ -1207,7 +1223,9 @@ core). The macros cover 2.09 mm2 and the logic is estimated at 0.45 mm2, about
 35,000 cells at 13 um2 on average. The core must then cover
 (2.09 + 0.45) / 0.46 = 5.53 mm2, which at 3:2 is 2,880 x 1,920 um. With the
 core margin the die is about 2,900 x 1,940 um. The die is fixed from the
-synthesised area at the first synthesis.
+synthesised area at each synthesis by the floorplan script. At
+``WAIT_ENTRIES`` = 8 the synthesised netlist with its scan flops gives a die of
+2,985.0 x 1,990.0 um (46.07% at the floorplan).
 
 The macro rows set the minimum width. Row A holds four 256x32 macros and one
 512x32 macro, 2,602 um of macro width. A core 2,880 um wide leaves 278 um,

@@ -87,6 +87,7 @@ export GPL_TIMING_DRIVEN      = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/legalise.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_post.tcl
 
