@@ -144,6 +144,10 @@ if {$test_inputs_free} {
 # clocked ports they keep their removal check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
+# presetn is timed against apb_clk, and its path into core_clk, which ends at
+# the core-side synchroniser u_apb_reset_core, is asynchronous.
+set_false_path -hold -from [get_ports presetn] -to [get_clocks core_clk]
+
 # ============================================================================
 # APB and core crossings
 # ============================================================================

@@ -105,6 +105,10 @@ set_output_delay {*}$apb_io  -min 0.0      [get_ports scan_out[7]]
 # clocked ports they keep their removal check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
+# presetn is timed against apb_clk, and its path into core_clk flops is
+# asynchronous to it.
+set_false_path -hold -from [get_ports presetn] -to [get_clocks core_clk]
+
 # ============================================================================
 # APB and core crossings
 # ============================================================================

@@ -31,3 +31,5 @@ foreach entry $macro_clock_pins {
 }
 close $pin_file
 puts "cts_pre: [llength $macro_clock_pins] macro clock pins held out of the tree"
+
+source $::env(FLOW_SCRIPTS)/clock_root.tcl

@@ -86,7 +86,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing_helper
+
+# The tree before repair, for the stage margin's record and for triage.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
+
+repair_timing_helper -skip_last_gasp
 
 source $::env(FLOW_SCRIPTS)/legalise.tcl
 detailed_placement

@@ -1,0 +1,56 @@
+# ============================================================================
+# clock_root.tcl    root buffer of each clock at its pin
+# ============================================================================
+
+# The clock ports are driven by a buf_2, which over the wire from the north
+# edge to the centre of the tree gave a 2 ns slew and 1.5 ns of delay. A
+# clkbuf_16 beside each clock pin takes that wire, and the tree starts at its
+# output.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+foreach port {clk pclk} {
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set root  [odb::dbNet_create $block ${port}_root]
+  $root setSigType CLOCK
+
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+
+  set buffer [odb::dbInst_create $block $master ${port}_root_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $root
+
+  # just inside the core below the pin
+  set pin  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y    [expr {[$core yMax] - 20000}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock_root: ${port}_root_buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate drives the root of its own subtree, often hundreds of microns
+# away. The smallest gate gave a 1.8 ns slew and 1.4 ns of delay there, so
+# every gate takes the four-times drive, which has the same pins.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}} {
+    $inst swapMaster $strong
+    incr resized
+  }
+}
+puts "clock_root: $resized clock gates resized to sdlclkp_4"
+detailed_placement
