@@ -139,7 +139,45 @@ def geometry_cases(rng):
         add(entry, rm.Request(rm.OP_READ, volume, 8, 8, 0))
         add(entry, rm.Request(rm.OP_WRITE, volume, 8, 8, 0))
         volume += 1
+
+    # RAID-5 writes whose first LBA carries out of bit 15
+    for ones in range(33):
+        for entry, req in raid5_carry_cases(rng, ones, volume):
+            add(entry, req)
+        volume += 1
     return cases
+
+
+def raid5_carry_cases(rng, ones, volume):
+    """Writes to one stripe whose base carries through `ones` ones above bit 15."""
+    n = 3 + ones % 6
+    d = n - 1
+    log2_strip = 3 + (5 * ones) % 13
+    size = 1 << log2_strip
+    high = 0xFFFFFFFF if ones == 32 else (1 << ones) - 1
+    if ones % 2 and ones < 31:
+        high |= (rng.getrandbits(32) << (ones + 1)) & 0xFFFFFFFF
+    short = rng.randint(1, size - 1)
+    base = (high << 16) | (0x10000 - short)
+    stripe = rng.randrange(1 << 20)
+    start = (base - (stripe << log2_strip)) & rm.MASK48
+    entry = rm.MapEntry(1, rm.LEVEL_RAID5, log2_strip, n, start, rng.sample(range(1, 256), n) + [0] * (8 - n))
+
+    def write(column, offset, strips):
+        lba = (stripe * d + column) * size + offset
+        if strips == 1:
+            length = rng.randint(1, size - offset)
+        else:
+            length = (size - offset) + (strips - 2) * size + rng.randint(1, size)
+        return rm.Request(rm.OP_WRITE, volume, lba, min(0xFFFF, length), 0)
+
+    strips = rng.randint(2, min(d, 2 if log2_strip == 15 else 3))
+    requests = [write(rng.randrange(d), rng.randint(short, size - 1), 1),
+            write(rng.randrange(d - strips + 1), rng.randint(short, size - 1), strips)]
+    # a block short of the carry
+    if ones % 4 == 0:
+        requests.append(write(rng.randrange(d), short - 1, 1))
+    return [(entry, req) for req in requests]
 
 
 def hex128(word):

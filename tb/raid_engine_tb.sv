@@ -2187,6 +2187,85 @@ module raid_engine_tb;
     $display("completion: a stalled bank takes %0d completions one a cycle", taken[0]);
   endtask
 
+  // Twelve fillers stall bank 0 behind the held host port. The start offset
+  // and filler count set the parity at which the bank queue fills, and a
+  // ninth entry would overwrite its head, seen as a lost or early completion.
+  task automatic bank_overflow_case();
+    localparam int VICTIMS = 24;
+    for (int fillers = 12; fillers <= 13; fillers++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        int id;
+
+        // fillers of one child, victims of two, every tag in bank 0
+        id = records.size();
+        for (int k = 0; k < fillers; k++)
+          send_request(make_request(OP_READ, 0, 64'h30_0000 + 64'(k) * 64, 8, 512 + 4 * k));
+        for (int k = 0; k < VICTIMS; k++)
+          send_request(make_request(OP_READ, 0, 64'h31_0000 + 64'(k) * 256, 128, 576 + 4 * k));
+        for (int i = id; i < id + fillers + VICTIMS; i++) wait_sent(i);
+
+        // stall the bank
+        hcpl_mode = 2;
+        cycles(4);
+        for (int k = 0; k < fillers; k++) offer_held(512 + 4 * k, 0);
+        while (inject[0].size() != 0 || offer_valid[0]) @(tick);
+        cycles(40);
+
+        // first completion of every victim, back to back on both ports
+        for (int k = 0; k < VICTIMS / 2; k++) offer_held(576 + 4 * k, lead == 2 ? 1 : 0);
+        if (lead != 0) @(tick);
+        for (int k = VICTIMS / 2; k < VICTIMS; k++) offer_held(576 + 4 * k, lead == 2 ? 0 : 1);
+        cycles(60);
+
+        // release the host port, then the second completions
+        hcpl_mode = 0;
+        while (inject[0].size() != 0 || inject[1].size() != 0 || offer_valid[0] || offer_valid[1]) @(tick);
+        for (int k = 0; k < VICTIMS; k++) offer_held(576 + 4 * k, k % 2);
+        wait_idle($sformatf("bank 0 full, %0d fillers, lead %0d", fillers, lead));
+      end
+    end
+    $display("completion: bank 0 filled from both ports while stalled, no completion lost");
+  endtask
+
+  // A stalled bank 0 holding six completions still has room for two more,
+  // so a stream of one a cycle to bank 1 on port 1 is never refused.
+  task automatic bank_room_case();
+    localparam int HELD = 6;
+    int id;
+    longint refused;
+    longint taken;
+    longint start;
+
+    // fillers, six one-child reads in bank 0 and a read of 32 strips in bank 1
+    id = records.size();
+    for (int k = 0; k < 12 + HELD; k++)
+      send_request(make_request(OP_READ, 0, 64'h32_0000 + 64'(k) * 64, 8, 512 + 4 * k));
+    send_request(make_request(OP_READ, 0, 64'h33_0000, 32 * 64, 601));
+    for (int i = id; i <= id + 12 + HELD; i++) wait_sent(i);
+
+    // stall the bank, then six more
+    hcpl_mode = 2;
+    cycles(4);
+    for (int k = 0; k < 12; k++) offer_held(512 + 4 * k, 0);
+    while (inject[0].size() != 0 || offer_valid[0]) @(tick);
+    cycles(40);
+    for (int k = 12; k < 12 + HELD; k++) offer_held(512 + 4 * k, 0);
+    while (inject[0].size() != 0 || offer_valid[0]) @(tick);
+    cycles(20);
+
+    // bank 1 on port 1
+    refused = port_refused[1];
+    taken = port_taken[1];
+    start = cycle;
+    for (int k = 0; k < 32; k++) offer_held(601, 1);
+    while (inject[1].size() != 0 || offer_valid[1]) @(tick);
+    if (port_refused[1] != refused || port_taken[1] - taken != 32)
+      fail($sformatf("with bank 0 holding %0d, port 1 refused %0d of 32 completions to bank 1 in %0d cycles", HELD,
+                     port_refused[1] - refused, cycle - start));
+    hcpl_mode = 0;
+    wait_idle("bank 0 holding six");
+  endtask
+
   task automatic test_completion();
     int id;
     int taken_cycles;
@@ -2236,6 +2315,10 @@ module raid_engine_tb;
 
     // the same pattern of completions in each bank
     bank_stall_case();
+
+    // both ports into a stalled bank 0
+    bank_overflow_case();
+    bank_room_case();
 
     // completions for free tags and of another generation, alone and in pairs
     inject_raw(0, 10'd700, 3'd1, 4'd0, generation);
