@@ -1064,12 +1064,14 @@ apb_clk     ``pclk``     20.0 ns    func   0.6 ns (3%)        0.05 ns
 both        both         40.0 ns    shift  1.2 ns (3%)        0.05 ns
 ==========  ===========  =========  =====  =================  ================
 
-Both clock trees are built by CTS from their pins on the north edge. The SRAM
-clock pins are attached at the register tree's leaf level after CTS, so that
-they sit at the registers' mean arrival. Clock gates (``clock_gate``, around
+Both clock trees are built by CTS from a ``clkbuf_16`` placed beside each
+clock pin on the north edge, so that the port's ``buf_2`` driver sees a short
+wire. The SRAM clock pins are attached at the register tree's leaf level after
+CTS, so that they sit at the registers' mean arrival. Clock gates (``clock_gate``, around
 ``sky130_fd_sc_hd__sdlclkp``) gate each wait-list entry, each pipeline stage's
 data registers by their valid bit, the counters and the staging registers.
-Their test enable is ``scan_en``.
+Their test enable is ``scan_en``. Each gate drives a subtree of its own, so the
+flow sizes every gate to ``sdlclkp_4`` before CTS.
 
 9.2 Timing Budgets
 ------------------

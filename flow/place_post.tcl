@@ -2,6 +2,9 @@
 # place_post.tcl    setup repair at placement and the stage margin
 # ============================================================================
 
+# The detailed placement stage sets no don't-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Long paths are repaired here, before the tree, while cells can still move
 # freely. Hold waits for the tree.
 estimate_parasitics -placement

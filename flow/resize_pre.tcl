@@ -6,6 +6,10 @@
 # and on the scan enable (12,497 loads) and the synchronised resets that took
 # over an hour. Buffered first, one net at a time, they take seconds. Clock
 # nets, gated ones included, are left to the tree builder.
+# ORFS sets the don't-use list only after this hook, and without it the
+# resizer takes probe cells, whose output pin is on met5, as buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 estimate_parasitics -placement
 
 set high_fanout {}

@@ -1,4 +1,10 @@
 # runs.csv    flow runs of raid_engine, one row a run and stage reached
+# commit: the flow commit of the run
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_area_um2,record
 r1,7a83bfd,place (stopped by margin),-2.344,,,,,,,004
-r2,d220da9,place,-0.35,-15.43,-0.19 (ideal clocks),,,42803,569299,005
+r2,c704b6c,place,-0.35,-15.43,-0.19 (ideal clocks),,,42803,569299,005
+r2,6963788,cts,-0.269,,+0.07 (fast corner),,,,,006
+r2,6963788,global route (stopped: overflow),,,,18089,,,,007
+d35,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.435,,,not converged,,,,007
+d40r,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.738,,,not converged,,,,007
+r50,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.137,,,not converged,,,,007

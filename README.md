@@ -18,12 +18,14 @@ along the south edge.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
-the flow through placement are in place, and placed timing is within 5% of
-the period. Clock tree synthesis, routing, GDS and the full sign-off run have
-not yet completed, and the RTL is not frozen.
+the flow through the clock tree are in place, and placed timing is within 5%
+of the period. Global routing of the placed design overflows (record 007), so
+detailed routing, GDS and the full sign-off run have not been run, and the RTL
+is not frozen.
 
 The table gives each target of the requirements against its measured result.
-Figures come from the run named, on commit c704b6c unless stated otherwise.
+Figures come from the run named: bench figures from commit f562db3, flow
+figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,15 +36,16 @@ Figures come from the run named, on commit c704b6c unless stated otherwise.
 | RAID-5 sustained children per 100 cycles | at least 200 | 200 | bench, `+test=raid5` |
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
 | Mutants | signoff's bar | pass (control 18 of 20, bar 14) | `make bench` |
-| Coverage, lines and branches | 90% | 100%, 99.75% | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run --only coverage` |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.35 ns after placement (target there -0.625) | run r2, record 005 |
-| Hold 50 ps, fast corner too | met | not measured (no clock tree yet) | open |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.35 ns after placement (target there -0.625), -0.269 ns after the clock tree, placement parasitics | run r2, records 005, 006 |
+| Hold 50 ps, fast corner too | met | met after the clock tree (worst +0.07 ns at ff_n40C_1v95, placement parasitics) | run r2, record 006 |
+| Clock tree | registers near the mean | core_clk arrivals 3.07 to 6.62 ns (mean 5.37), SRAM clock pins -2.30 to +0.46 ns from the mean | `scripts/clock_report.tcl`, run r2 |
 | Port budgets and uncertainty | as the limits | in `constraints/`, `signoff --early` passes | CI |
 | Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.07% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass (placement), routing not run | `make check-floorplan` |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass (placement); global routing overflows | `make check-floorplan`, record 007 |
 | Placed cells | about 35,000 | 42,803 logic cells and 10 macros (49,249 taps) | run r2 |
 | Static IR drop | 3% per rail | not run | open |
 | Correlation, 500 worst paths and long nets | 5%, 8% | not run | open |
@@ -53,9 +56,13 @@ Figures come from the run named, on commit c704b6c unless stated otherwise.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full `signoff run` in both modes and all
-  corners. Until then no timing, hold, electrical, DRC, LVS, IR or power
-  figure exists.
+- Routing: global routing of run r2 overflowed in the south band (record
+  007), so detailed routing, GDS and the full `signoff run` in both modes and
+  all corners have not been run. Until then no sign-off timing, electrical,
+  DRC, LVS, IR or power figure exists.
+- The clock tree spreads core_clk arrivals over 3.5 ns because every clock
+  gate drives a subtree of its own (record 006), and one SRAM clock pin sits
+  2.3 ns before the register mean.
 - The placed count is 22% over the 35,000 planned with `WAIT_ENTRIES` at its
   least value of 8 (`signoff/pending`).
 - The stage margins in `flow/stage_margins.csv` are provisional until a routed
