@@ -5,6 +5,6 @@ r1,7a83bfd,place (stopped by margin),-2.344,,,,,,,004
 r2,c704b6c,place,-0.35,-15.43,-0.19 (ideal clocks),,,42803,569299,005
 r2,6963788,cts,-0.269,,+0.07 (fast corner),,,,,006
 r2,6963788,global route (stopped: overflow),,,,18089,,,,007
-d35,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.435,,,not converged,,,,007
-d40r,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.738,,,not converged,,,,007
-r50,(uncommitted hooks of f562db3+),cts (stopped by margin),-1.137,,,not converged,,,,007
+d35,9c2d83a,cts (stopped by margin),-1.435,,,not converged,,,,007
+d40r,9c2d83a,cts (stopped by margin),-1.738,,,not converged,,,,007
+r50,9c2d83a,cts (stopped by margin),-1.137,,,not converged,,,,007
