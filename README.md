@@ -72,8 +72,13 @@ figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
   (`read_slang`, `proc`), since Icarus 13 cannot read the RTL's unpacked arrays
   of structures.
+- A parent bank keeps one release place for an allocation, so two
+  back-to-back reuses of lock holders' tags in one bank, while the lock's
+  release input is full, would lose a release. Tag reuse is a host error, and
+  the case is not built by the bench.
 - Mutants that survive: a counter snapshot bit that needs 33.5 million
-  children, and two shown equivalent in `tb/README.rst`.
+  children, and two argued equivalent (a queue write of bank 1, an init
+  sweep address bit).
 
 ## Tools
 
