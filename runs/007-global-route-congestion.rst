@@ -77,6 +77,21 @@ congested nets are the wide sets that travel together through the lock stages
 and the splitter's output and skid registers, all in one band between the
 fabric pins and the parent-bank row, with four signal layers.
 
+The tree of r2 was then routed globally with the met1 and met2 adjustments
+lowered from 0.45 and 0.35 to 0.20 (met3 and met4 unchanged). At the fifth
+extra iteration the overflow was 4.4 times smaller than with the flow's
+values:
+
+==========================  =========  ==========  ========  ======================
+Adjustments met1 to met4    Total      Horizontal  Vertical  Worst bin (x, y in um)
+==========================  =========  ==========  ========  ======================
+0.45, 0.35, 0.10, 0.10      25,136     17,174      7,962     1,500, 0: 3,692
+0.20, 0.20, 0.10, 0.10      5,663      2,523       3,140     1,500, 500: 791
+==========================  =========  ==========  ========  ======================
+
+That run was still in its second round of extra iterations when the work
+stopped, so whether it converges is not known.
+
 Open
 ----
 
