@@ -89,13 +89,29 @@ Adjustments met1 to met4    Total      Horizontal  Vertical  Worst bin (x, y in 
 0.20, 0.20, 0.10, 0.10      5,663      2,523       3,140     1,500, 500: 791
 ==========================  =========  ==========  ========  ======================
 
-That run was still in its second round of extra iterations when the work
-stopped, so whether it converges is not known.
+A third run lowered every adjustment further (0.10 on met1 and met2, 0.05
+on met3 and met4). The router repeats its ten extra iterations in rounds and
+rewrites the report at each round's fifth iteration, so later rounds can be
+read too. Neither run reached zero before both were stopped:
+
+==========================  =====  =========  ==========  ========  ======================
+Adjustments met1 to met4    Round  Total      Horizontal  Vertical  Worst bin (x, y in um)
+==========================  =====  =========  ==========  ========  ======================
+0.20, 0.20, 0.10, 0.10      11     5,041      2,023       3,018     1,500, 0: 806
+0.10, 0.10, 0.05, 0.05      6      2,964      983         1,981     1,500, 500: 481
+==========================  =====  =========  ==========  ========  ======================
+
+With more capacity the overflow that remains is mostly vertical, and lies
+between y = 500 and 1,000 um, the band of the parent banks and lock way 0,
+east of x = 1,500 um. Signals between the south band and the middle channel
+there have only the 60 um gaps between macros.
 
 Open
 ----
 
-The next runs are to judge, at global routing, the layer adjustments (met1
-already loses 48.8% of its tracks to rails, pins and the adjustment), and the
-width of the sets that the lock stages carry. No detailed routing was
+The next runs are to judge, at global routing, lower layer adjustments
+together with the vertical capacity of the gaps in row A (gap width and where
+the logic that crosses them is placed), and the width of the sets that the
+lock stages carry. Lower adjustments leave detailed routing less room, so the
+chosen values must be confirmed by a detailed route. No detailed routing was
 started, so no DRC figure exists.

@@ -8,4 +8,5 @@ r2,6963788,global route (stopped: overflow),,,,18089,,,,007
 d35,9c2d83a,cts (stopped by margin),-1.435,,,not converged,,,,007
 d40r,9c2d83a,cts (stopped by margin),-1.738,,,not converged,,,,007
 r50,9c2d83a,cts (stopped by margin),-1.137,,,not converged,,,,007
-r2,6963788,global route (met1 and met2 adjustment 0.20; stopped),,,,5663 at extra iteration 5,,,,007
+r2,6963788,global route (adjustments 0.20 0.20 0.10 0.10; stopped in round 11),,,,5041,,,,007
+r2,6963788,global route (adjustments 0.10 0.10 0.05 0.05; stopped in round 6),,,,2964,,,,007
