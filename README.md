@@ -57,8 +57,10 @@ figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
 ## Open items
 
 - Routing: global routing of run r2 overflowed in the south band (record
-  007), so detailed routing, GDS and the full `signoff run` in both modes and
-  all corners have not been run. Until then no sign-off timing, electrical,
+  007). Lower layer adjustments cut the overflow from about 25,000 to under
+  3,000, mostly vertical in the band of the parent banks, but no setting has
+  converged yet. Detailed routing, GDS and the full `signoff run` in both
+  modes and all corners have not been run. Until then no sign-off timing, electrical,
   DRC, LVS, IR or power figure exists.
 - The clock tree spreads core_clk arrivals over 3.5 ns because every clock
   gate drives a subtree of its own (record 006), and one SRAM clock pin sits
