@@ -42,7 +42,104 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) checks || status=1; exit $$status
 
-checks: scan-shift scan-shift-test xcheck-rtl xcheck-netlist xcheck-test
+checks: scan-shift scan-shift-test xcheck-rtl xcheck-netlist xcheck-test correlation
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DB        ?= $(RESULTS)/6_final.odb
+VIEWS_GDS       ?= $(RESULTS)/6_final.gds
+VIEWS_FUNC_SDC  ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_OUT       := build/views
+VIEWS_WORK      := $(VIEWS_OUT)/work
+VIEWS_NAME      := raid_engine
+VIEWS_PLATFORM  := build/platform/sky130hd
+VIEWS_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_RCX       := slow:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+                   typical:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.nom.calibre \
+                   fast:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.min.calibre
+VIEWS_SRAM_LIBS := $(VIEWS_PLATFORM)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                   $(VIEWS_PLATFORM)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+VIEWS_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+VIEWS_CORNERS   := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+
+VIEWS_CORNER_NAMES := $(foreach pair,$(VIEWS_CORNERS),$(firstword $(subst :, ,$(pair))))
+VIEWS_INPUTS       := $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(foreach pair,$(VIEWS_RCX),$(lastword $(subst :, ,$(pair)))) \
+                      $(VIEWS_SRAM_LIBS) $(foreach pair,$(VIEWS_CORNERS),$(VIEWS_CELL_LIBS)$(lastword $(subst :, ,$(pair))).lib)
+VIEWS_FILES        := $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pg.v \
+                      $(foreach corner,$(VIEWS_CORNER_NAMES),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
+                      $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc
+
+VIEWS_OPENROAD = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_NAME=$(VIEWS_NAME) \
+                 openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: views
+
+# make views    GDS, LEF, Liberty, netlists, SPEF and SDC of the final block
+# in build/views for chip integration (VIEWS_DB and VIEWS_GDS name others)
+views:
+	@for input in $(VIEWS_INPUTS); do \
+	  test -s $$input || { echo "views: missing input $$input"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_WORK) $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	mkdir -p $(VIEWS_WORK)
+
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/$(VIEWS_NAME).gds
+	cp $(VIEWS_FUNC_SDC) $(VIEWS_OUT)/$(VIEWS_NAME)_func.sdc
+	cp $(VIEWS_SHIFT_SDC) $(VIEWS_OUT)/$(VIEWS_NAME)_shift.sdc
+
+	VIEWS_RCX="$(VIEWS_RCX)" \
+	  $(VIEWS_OPENROAD) scripts/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/views.log; exit 1)
+	grep "^views:" $(VIEWS_WORK)/views.log
+
+# The timing models are written without the input drivers, because
+# write_timing_model adds the driver of the clock port to every arc.
+	grep -v "^ *set_driving_cell" $(VIEWS_FUNC_SDC) > $(VIEWS_WORK)/func_undriven.sdc
+	! grep -n "set_driving_cell" $(VIEWS_WORK)/func_undriven.sdc
+	for pair in $(VIEWS_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_WORK)/func_undriven.sdc \
+	    VIEWS_LIBERTY="$(VIEWS_CELL_LIBS)$${pair#*:}.lib $(VIEWS_SRAM_LIBS)" \
+	    $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(VIEWS_WORK)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/timing_$$corner.log; exit 1; }; \
+	  echo "$$corner: $$(grep '^worst slack' $(VIEWS_WORK)/timing_$$corner.log | paste -sd ';' -)"; \
+	done
+
+	@cd $(VIEWS_OUT) && for view in $(VIEWS_FILES); do \
+	  test -s $$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
+	@echo "views: written to $(VIEWS_OUT)"
+	@cd $(VIEWS_OUT) && du -h --apparent-size $(VIEWS_FILES)
+
+# ----------------------------------------------------------------------------
+# Unit R and C fit and estimate correlation
+# ----------------------------------------------------------------------------
+
+RCX_BUILD ?= build/rc_fit
+RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_DB    ?= $(RESULTS)/6_final.odb
+
+.PHONY: rc-fit correlation
+
+# The fitted table is written to the build folder. It replaces
+# flow/rc_table.csv by hand, and the platform is then built again.
+rc-fit:
+	mkdir -p $(RCX_BUILD)
+	RC_FIT_DB=$(RCX_DB) RC_FIT_RULES=$(RCX_RULES) RC_FIT_OUT=$(RCX_BUILD) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/rc_fit.tcl > $(RCX_BUILD)/rc_fit.log 2>&1 \
+	  || (tail -5 $(RCX_BUILD)/rc_fit.log; exit 1)
+	python3 -B scripts/rc_fit.py --nets $(RCX_BUILD)/rc_fit_nets.tsv --table flow/rc_table.csv \
+	  --out $(RCX_BUILD)/rc_table.csv
+
+# Compares the global-route estimate with the extraction that rc-fit wrote.
+correlation: rc-fit
+	CORR_GRT_DB=$(RESULTS)/5_1_grt.odb CORR_ROUTED_DB=$(RCX_DB) CORR_SPEF=$(RCX_BUILD)/rc_fit.spef \
+	  CORR_SDC=constraints/func.sdc CORR_PLATFORM_DIR=build/platform/sky130hd CORR_OUT=$(RCX_BUILD) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/correlation.tcl > $(RCX_BUILD)/correlation.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(RCX_BUILD)/correlation.log; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/platform

@@ -26,7 +26,8 @@ CORE_MARGIN   = 10.0    # die edge to core edge, um
 TAP_PITCH     = 28.0    # tapcell -distance 14 puts one tap in each row every 28 um
 EDGE_KEEPOUT  = 30.0    # least space between a macro and the core's west or east edge
 GAP_LEAST     = 45.0    # least space between two macros in a row
-GAP_WANTED    = 60.0
+GCELL         = 6.9     # global routing cell, 15 met2 tracks, from the die origin
+GCELL_OVERLAP = 0.8     # how far a macro's channel face reaches into a routing cell
 CHANNEL       = 200.0   # read capture channel between the macro rows
 SOUTH_SHARE   = 0.6     # share of the remaining height below row A
 
@@ -132,6 +133,25 @@ def port_bits(block, stem):
 # Plan
 # ----------------------------------------------------------------------------
 
+def near_gcell(value, residue, grid, origin, up=False):
+    """The grid point nearest value (or nearest above it) that lies at
+    residue in a routing cell, give or take half a grid step, searched over
+    40 grid steps each way."""
+    tolerance = max(0.25, grid / 2)
+    base = snap(value, grid, origin=origin)
+    best = None
+    for step in range(-40, 41):
+        point = base + step * grid
+        offset = (point - residue + GCELL / 2) % GCELL - GCELL / 2
+        if up and point < value - 1e-6:
+            continue
+        if abs(offset) <= tolerance and (best is None or abs(point - value) < abs(best - value)):
+            best = point
+    if best is None:
+        fail(f"no grid point near {value:.2f} um lies {residue:.2f} um into a routing cell")
+    return round(best, 3)
+
+
 def snap(value, grid, origin=0.0, up=False):
     steps = (value - origin) / grid
     steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
@@ -170,18 +190,29 @@ def plan(db, block):
             for key, inst in roles.items()}
 
     # Columns, west to east
+    # The edge strips keep their least width and the gaps take the rest,
+    # because the gaps carry the signals between the south band and the
+    # channel. The router counts a routing cell that a macro covers in part
+    # as blocked, so the pins on that face have little room to leave it. Each
+    # macro's west and east edges therefore share what its width leaves over
+    # whole routing cells.
     widths = [max(size[a][0], size[b][0]) for a, b in zip(ROW_A, ROW_B)]
     spare = (core_x1 - core_x0) - sum(widths)
-    gap = min(GAP_WANTED, (spare - 2 * (EDGE_KEEPOUT + site_width)) / (len(widths) - 1))
-    edge = (spare - gap * (len(widths) - 1)) / 2
+    edge = EDGE_KEEPOUT + site_width
+    gap = (spare - 2 * edge - GCELL) / (len(widths) - 1)
+    gap = math.floor((widths[0] + gap) / GCELL) * GCELL - widths[0]
     if gap < GAP_LEAST:
         fail(f"the core is {core_x1 - core_x0:.1f} um wide, too narrow for the macro rows "
              f"(gap {gap:.1f} um, edge {edge:.1f} um)")
     column_x = []
     x = core_x0 + edge
     for column_width in widths:
-        column_x.append(x)
-        x += column_width + gap
+        leftover = round(column_width % GCELL, 3) % GCELL
+        overlap = max(GCELL_OVERLAP / 2, leftover / 2)
+        column_x.append(near_gcell(x, GCELL - overlap, site_width, core_x0, up=True))
+        x = column_x[-1] + column_width + gap
+    if column_x[-1] + widths[-1] > core_x1 - EDGE_KEEPOUT:
+        fail("the macro rows run into the east edge strip")
 
     # Rows, south to north
     row_a_height = max(size[key][1] for key in ROW_A)
@@ -197,11 +228,12 @@ def plan(db, block):
         for column, key in enumerate(keys):
             inst = roles[key]
             macro_width, macro_height = size[key]
-            macro_x = snap(column_x[column] + (widths[column] - macro_width) / 2, site_width, origin=core_x0, up=True)
+            macro_x = column_x[column]
             if row == "A":
-                macro_y = snap(channel_y0 - macro_height, row_height, origin=core_y0)
+                top = near_gcell(channel_y0, GCELL_OVERLAP, row_height, core_y0)
+                macro_y = top - macro_height
             else:
-                macro_y = snap(channel_y1, row_height, origin=core_y0, up=True)
+                macro_y = near_gcell(channel_y1, GCELL - GCELL_OVERLAP, row_height, core_y0)
             macros.append({
                 "name": inst.getName(), "role": key[0], "index": key[1], "row": row, "column": column,
                 "orient": orientation_facing(inst.getMaster(), face),

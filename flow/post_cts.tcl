@@ -95,6 +95,16 @@ repair_timing_helper -skip_last_gasp
 
 source $::env(FLOW_SCRIPTS)/legalise.tcl
 detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers and their legalisation took 0.3 ns of the repaired setup
+# slack in run r3, so setup is repaired once more on the legal placement,
+# and hold after it.
+repair_timing_helper -setup -skip_last_gasp
+repair_timing_helper -hold
+
+source $::env(FLOW_SCRIPTS)/legalise.tcl
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@
 # raid_engine.toml    sign-off configuration of the engine
 # ============================================================================
 
-include  = "signoff/raid_engine.limits.toml"
+include  = ["signoff/raid_engine.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -32,12 +32,16 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The flow's copy of each LEF gives the inputs an antenna gate area, which
+# the kit's leaves out, so that antenna repair protects them.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/platform/sky130hd/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/platform/sky130hd/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ----------------------------------------------------------------------------
