@@ -79,7 +79,7 @@ export MAX_ROUTING_LAYER     = met4
 # Timing-driven global placement calls repair_design at each overflow step,
 # which ran over 40 minutes on one thread at this size, so placement is
 # driven by wire length and timing is repaired after it.
-export PLACE_DENSITY          = 0.50
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 0
 
 # buffer_ports otherwise takes the smallest buffer by area, a delay cell
@@ -105,6 +105,10 @@ export HOLD_SLACK_MARGIN      = 0.10
 # Routing
 # ----------------------------------------------------------------------------
 
+# The router's rounds stall at a few hundred routing cells of overflow in the
+# child-port logic (record 008), so the route is passed to detailed routing,
+# which judges it, and the congestion report stays with the run.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1

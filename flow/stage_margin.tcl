@@ -24,6 +24,7 @@ proc check_stage_margin {stage} {
   puts $report [format "stage %s worst setup slack %.3f ns margin %.3f ns" $stage $slack_ns $margin]
   close $report
   if {$slack_ns < $margin} {
+    write_db $::env(RESULTS_DIR)/stage_margin_$stage-stopped.odb
     error [format "stage_margin: %s leaves %.3f ns of setup slack, below its margin of %.3f ns" \
       $stage $slack_ns $margin]
   }

@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 # Abstract
 # ----------------------------------------------------------------------------
 
-write_abstract_lef $views/$name.lef
+# Occupied layers are covered whole, because the cell-level abstract holds
+# about 178,000 well shapes that the top level does not need.
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
 # The top level connects to the block through its met5 straps, so every
 # supply net must leave the abstract as a pin with met5 shapes.
