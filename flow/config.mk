@@ -113,10 +113,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# repair_design took about an hour on one thread at placement, so the
-# incremental repair after global routing is skipped. Timing is repaired
-# after the tree, and the stage margin below holds the result.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The routed nets' parasitics took setup from -0.113 ns after the tree to
+# -2.196 ns (record 009), mostly through long nets with slews over 2 ns, so
+# slew, capacitance and timing are repaired again after global routing.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ----------------------------------------------------------------------------
 # Detailed routing and finishing

@@ -1,11 +1,10 @@
 # ============================================================================
-# grt_post.tcl    antennas and the stage margin after global routing
+# grt_post.tcl    antenna count and the stage margin after global routing
 # ============================================================================
 
-# The SRAM views carry an antenna gate area on their inputs, so the nets into
-# them are repaired here too.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antennas are repaired after detailed routing. Here, 6,233 diodes for
+# 2,010 violations left the incremental route running for over 25 minutes
+# in the congested column (record 009).
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post.log
 estimate_parasitics -global_routing
 

@@ -10,3 +10,12 @@ d40r,9c2d83a,cts (stopped by margin),-1.738,,,not converged,,,,007
 r50,9c2d83a,cts (stopped by margin),-1.137,,,not converged,,,,007
 r2,6963788,global route (adjustments 0.20 0.20 0.10 0.10; stopped in round 11),,,,5041,,,,007
 r2,6963788,global route (adjustments 0.10 0.10 0.05 0.05; stopped in round 6),,,,2964,,,,007
+r3,cb0f6d3,place,-0.333,,,,,,,008
+r3,cb0f6d3,cts,-0.061,,+0.100 (fast corner),,,,,008
+r3,cb0f6d3,global route (adjustments 0.20 0.20 0.10 0.10; stopped in iteration 22),,,,about 6800 (report sum),,,,008
+v1,cb0f6d3,cts (density 0.50 routability; stopped by margin),-0.527,,,,,,,008
+v2,cb0f6d3,place (density 0.42 routability; stopped by margin),-1.066,,,,,,,008
+v3,2b815b0,place (density 0.45),-0.456,,,,,,,008
+v3,2b815b0,cts,-0.113,,,,,,,008
+v3,2b815b0,global route (no repair; stopped by margin),-2.196,,,201,,,,009
+v3,this commit,global route (repaired; stopped by margin),-0.519,-6.1,+0.083 (fast corner),201,,,,009
