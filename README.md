@@ -18,14 +18,18 @@ along the south edge.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, models, constraints and
-the flow through the clock tree are in place, and placed timing is within 5%
-of the period. Global routing of the placed design overflows (record 007), so
-detailed routing, GDS and the full sign-off run have not been run, and the RTL
-is not frozen.
+the flow through global routing are in place. Run r3 (variant v3, commit
+943ab2d) placed the block at a target density of 0.45, built the clock
+trees and routed it globally with 201 routing cells of overflow left in the
+child-port logic (records 008 and 009). Its repaired global-route timing,
+-0.519 ns, misses the provisional stage margin of -0.200 ns, so the run was
+taken on to detailed routing by hand to measure the degradation from each
+stage to sign-off. Detailed routing, GDS and the full sign-off run have not
+finished, and the RTL is not frozen.
 
 The table gives each target of the requirements against its measured result.
-Figures come from the run named: bench figures from commit f562db3, flow
-figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
+Bench figures come from commit f562db3, flow figures from run r3, variant v3
+(RTL of commit d220da9, flow of commit 943ab2d).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,17 +42,18 @@ figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
 | Mutants | signoff's bar | pass (control 18 of 20, bar 14) | `make bench` |
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run --only coverage` |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.35 ns after placement (target there -0.625), -0.269 ns after the clock tree, placement parasitics | run r2, records 005, 006 |
-| Hold 50 ps, fast corner too | met | met after the clock tree (worst +0.07 ns at ff_n40C_1v95, placement parasitics) | run r2, record 006 |
-| Clock tree | registers near the mean | core_clk arrivals 3.07 to 6.62 ns (mean 5.37), SRAM clock pins -2.30 to +0.46 ns from the mean | `scripts/clock_report.tcl`, run r2 |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the tree database of v3 | `signoff run --only gatesim,equiv,rtl,structure,crossings -D odb_stage=4_cts` |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.456 ns placed, -0.113 ns after the tree (placement parasitics), -0.519 ns after global routing and repair | run r3 v3, records 008, 009 |
+| Hold 50 ps, fast corner too | met | +0.083 ns margin over the 0.10 ns repair target at global routing | run r3 v3, record 009 |
+| Clock tree | registers near the mean | core_clk register arrivals 4.76 to 6.86 ns (mean 5.48), SRAM clock pins -0.50 to +0.58 ns from the mean | `scripts/clock_report.tcl`, v3 tree |
 | Port budgets and uncertainty | as the limits | in `constraints/`, `signoff --early` passes | CI |
 | Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.07% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass (placement); global routing overflows | `make check-floorplan`, record 007 |
-| Placed cells | about 35,000 | 42,803 logic cells and 10 macros (49,249 taps) | run r2 |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass; global routing leaves 201 routing cells of overflow | `make check-floorplan`, record 008 |
+| Placed cells | about 35,000 | 42,803 logic cells and 10 macros (run r2) | `signoff/pending` |
 | Static IR drop | 3% per rail | not run | open |
-| Correlation, 500 worst paths and long nets | 5%, 8% | not run | open |
+| Correlation, 500 worst paths and long nets | 5%, 8% | script written (`make correlation`), not run on the block | open |
 | Stage margins from measured degradation | set and enforced | enforced with provisional values | `flow/stage_margins.csv` |
 | Scan, 8 chains, none crossing clocks | pass | pass (placed netlist) | `make check-floorplan`, `make scan-shift` |
 | No unknown control output after reset (Icarus) | pass | pass on RTL and placed netlist | `make xcheck-rtl xcheck-netlist` |
@@ -56,21 +61,19 @@ figures from run r2 (RTL of commit d220da9, flow of commit 6963788).
 
 ## Open items
 
-- Routing: global routing of run r2 overflowed in the south band (record
-  007). Lower layer adjustments cut the overflow from about 25,000 to under
-  3,000, mostly vertical in the band of the parent banks, but no setting has
-  converged yet. Detailed routing, GDS and the full `signoff run` in both
-  modes and all corners have not been run. Until then no sign-off timing, electrical,
-  DRC, LVS, IR or power figure exists.
-- The clock tree spreads core_clk arrivals over 3.5 ns because every clock
-  gate drives a subtree of its own (record 006), and one SRAM clock pin sits
-  2.3 ns before the register mean.
+- Routing: detailed routing of run r3 (v3) was started from the global route
+  that missed its stage margin. Antennas are repaired only after detailed
+  routing (record 009). No DRC, LVS, IR, power, extracted timing or
+  electrical figure exists yet.
+- The global route leaves 201 routing cells of overflow in the child-port
+  column of the south band, where the child ports' crossbar over the four
+  issue sets is packed under the port pins (record 008).
 - The placed count is 22% over the 35,000 planned with `WAIT_ENTRIES` at its
   least value of 8 (`signoff/pending`).
 - The stage margins in `flow/stage_margins.csv` are provisional until a routed
   run measures the degradation from each stage to sign-off.
-- The RC table is the kit's values until it is fitted to OpenRCX extraction of
-  this block, and the correlation script is not written.
+- The RC table is the kit's values until `make rc-fit` has fitted it to
+  OpenRCX extraction of this block.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
   (`read_slang`, `proc`), since Icarus 13 cannot read the RTL's unpacked arrays
   of structures.
@@ -88,7 +91,7 @@ The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs the block off. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`, `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, the sky130A PDK with sky130_fd_sc_hd and
-sky130_sram_macros (`$PDK_ROOT`, `/opt/pdk`), Python 3, and for `make model`
+sky130_sram_macros (`$PDK_ROOT`, `/opt/pdk`), Python 3 with numpy (for `make rc-fit`), and for `make model`
 the Debian package `rumur`.
 
 ## Use
@@ -107,7 +110,9 @@ on the placed database.
 | `make place` | platform, synthesis, scan swap, floorplan and placement |
 | `make final` | through the clock tree and routing to `6_final.odb` and GDS |
 | `make signoff` | `make final`, then every sign-off check and the project's own checks |
-| `make checks` | scan shift and four-state reset simulations on the final netlist |
+| `make checks` | scan shift and four-state reset simulations on the final netlist, and the correlation |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC of the final block in `build/views` |
+| `make rc-fit` | per-layer unit R and C fitted to OpenRCX extraction of the final database |
 | `make model` | the Murphi models of the stripe lock |
 
 Results go to `build/`. Each run's record is in `runs/`, and the run table is
