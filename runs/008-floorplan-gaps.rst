@@ -103,7 +103,10 @@ roots, and the route ended in 3.5 minutes::
     met4            429036         39981            9.32%             1 /  1 / 11
     Total          2967361        639097           21.54%             4 /  2 / 201
 
-The remaining 201 lie in the child-port column. The flow passes them to
+``008-placement-v3.png`` shows the placement of v3: the logic still fills
+the south band between x = 300 and 2,500 um, densest under the child
+ports, and the east end of the band stays nearly empty. The remaining 201
+lie in the child-port column. The flow passes them to
 detailed routing with ``-allow_congestion``, which the flow's own
 incremental routes after repair also need (``GRT-0116`` stopped them
 otherwise), so ``grt_pre.tcl`` adds it to their calls.

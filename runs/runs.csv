@@ -19,3 +19,5 @@ v3,2b815b0,place (density 0.45),-0.456,,,,,,,008
 v3,2b815b0,cts,-0.113,,,,,,,008
 v3,2b815b0,global route (no repair; stopped by margin),-2.196,,,201,,,,009
 v3,this commit,global route (repaired; stopped by margin),-0.519,-6.1,+0.083 (fast corner),201,,,,009
+v3,943ab2d,detailed route (6 iterations; antennas not repaired),,,,201,21818,,,010
+v3,943ab2d,sign-off (extracted),-1.593,-348.5,met,,21818,,,010

@@ -9,71 +9,78 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block, so flat timing is the block's own.
 The specification is in `doc/`.
 
-<img src="runs/005-placement.png" width="450" alt="placed raid_engine, run r2">
+<img src="runs/010-congestion-drc-v3.png" width="450" alt="routed raid_engine, run r3 v3, congestion and router markers">
 
-The picture shows run r2 after placement: map macros and lock way 1 in the
-north row, parent banks and lock way 0 in the south row, the fabric logic
-along the south edge.
+The picture shows run r3 (variant v3) after detailed routing, as the flow's
+congestion map: macro rows in the middle (map and lock way 1 north, parent
+banks and lock way 0 south), the fabric logic along the south edge, and the
+router's remaining markers as white crosses in the child-port and splitter
+regions.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, models, constraints and
-the flow through global routing are in place. Run r3 (variant v3, commit
-943ab2d) placed the block at a target density of 0.45, built the clock
-trees and routed it globally with 201 routing cells of overflow left in the
-child-port logic (records 008 and 009). Its repaired global-route timing,
--0.519 ns, misses the provisional stage margin of -0.200 ns, so the run was
-taken on to detailed routing by hand to measure the degradation from each
-stage to sign-off. Detailed routing, GDS and the full sign-off run have not
-finished, and the RTL is not frozen.
+The block is **not signed off**. Run r3 (variant v3, flow of commit
+943ab2d, RTL of commit d220da9) went from synthesis to GDS, and the whole
+`signoff run` was run once on it (record 010). Its detailed route was
+stopped after six iterations with 21,818 router markers, and antennas were
+not repaired, so routing, antenna, slack, electrical and clock checks fail
+(`signoff/pending`). Every other check that has finished passes. The RTL is
+not frozen, because the congestion that leaves those markers may call for
+changes in the child-port logic.
 
 The table gives each target of the requirements against its measured result.
-Bench figures come from commit f562db3, flow figures from run r3, variant v3
-(RTL of commit d220da9, flow of commit 943ab2d).
+Bench figures come from commit f562db3, flow and sign-off figures from run r3
+variant v3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function, ten self-checking bench runs | BENCH PASS | pass | `make bench` |
+| Function, ten self-checking bench runs | BENCH PASS | pass | `signoff run`, bench |
 | Requests per 100 cycles | at least 100 | 100 | bench, `+test=rate` |
 | Burst children per 100 cycles | at least 400 | 400 | bench, `+test=rate` |
 | Sustained children per 100 cycles | at least 200 | 200 | bench, `+test=workload` |
 | RAID-5 sustained children per 100 cycles | at least 200 | 200 | bench, `+test=raid5` |
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
-| Mutants | signoff's bar | pass (control 18 of 20, bar 14) | `make bench` |
-| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run --only coverage` |
+| Mutants | signoff's bar | pass, three survivors | `signoff run`, mutants |
+| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the tree database of v3 | `signoff run --only gatesim,equiv,rtl,structure,crossings -D odb_stage=4_cts` |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.456 ns placed, -0.113 ns after the tree (placement parasitics), -0.519 ns after global routing and repair | run r3 v3, records 008, 009 |
-| Hold 50 ps, fast corner too | met | +0.083 ns margin over the 0.10 ns repair target at global routing | run r3 v3, record 009 |
-| Clock tree | registers near the mean | core_clk register arrivals 4.76 to 6.86 ns (mean 5.48), SRAM clock pins -0.50 to +0.58 ns from the mean | `scripts/clock_report.tcl`, v3 tree |
-| Port budgets and uncertainty | as the limits | in `constraints/`, `signoff --early` passes | CI |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` | `signoff run`, record 010 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -1.593 ns extracted (673 endpoints) on the unfinished route; -0.113 ns after the tree, -0.519 ns after global routing | record 010 |
+| Hold 50 ps, fast corner too | met | met in both modes at every corner; removal -0.024 ns in shift mode | record 010 |
+| Slew, capacitance, fanout | Liberty and SDC | 3,104 slew and 457 capacitance pins over at ss | record 010 |
+| Clock tree | port registers within 0.5 ns of the mean | 0.91 ns at ss; SRAM clock pins -0.50 to +0.58 ns from the register mean | `signoff run`, `scripts/clock_report.tcl` |
 | Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.07% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass; global routing leaves 201 routing cells of overflow | `make check-floorplan`, record 008 |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass; 21,818 router markers | record 010 |
 | Placed cells | about 35,000 | 42,803 logic cells and 10 macros (run r2) | `signoff/pending` |
-| Static IR drop | 3% per rail | not run | open |
-| Correlation, 500 worst paths and long nets | 5%, 8% | script written (`make correlation`), not run on the block | open |
-| Stage margins from measured degradation | set and enforced | enforced with provisional values | `flow/stage_margins.csv` |
-| Scan, 8 chains, none crossing clocks | pass | pass (placed netlist) | `make check-floorplan`, `make scan-shift` |
-| No unknown control output after reset (Icarus) | pass | pass on RTL and placed netlist | `make xcheck-rtl xcheck-netlist` |
-| DRC, LVS, antennas, GDS | clean | not run | open |
+| Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power |
+| Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir |
+| Correlation, 500 worst paths and long nets | 5%, 8% | -10.61%, -13.24% with the kit RC table | `make correlation`, record 010 |
+| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`) | `make rc-fit` |
+| Stage margins from measured degradation | set and enforced | 1.137, 1.480 and 1.074 ns for place, cts and grt | `flow/stage_margins.csv` |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` and fails on a broken one | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb`; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
+| Antennas | clean | 1,282 nets, not repaired | `signoff/pending` |
+| DRC, LVS | clean | see record 010 | `signoff run` |
 
 ## Open items
 
-- Routing: detailed routing of run r3 (v3) was started from the global route
-  that missed its stage margin. Antennas are repaired only after detailed
-  routing (record 009). No DRC, LVS, IR, power, extracted timing or
-  electrical figure exists yet.
-- The global route leaves 201 routing cells of overflow in the child-port
-  column of the south band, where the child ports' crossbar over the four
-  issue sets is packed under the port pins (record 008).
+- Congestion: the child-port crossbar and the splitter lanes are packed
+  under their pins in the south band. Global routing converges only at
+  met1 and met2 adjustments of 0.10, and detailed routing then leaves met1
+  and met2 shorts there (records 008 to 010). The next step is to spread
+  those modules, or restructure the child-port selection, so that global
+  routing converges at adjustments near the flow's own.
+- The stage margins were measured on a route with detours and no repair
+  after routing. With them the flow stops at placement, which it should
+  until the congestion is removed. They are to be measured again on a clean
+  route.
+- The fitted RC table has not yet been used in a run, so the correlation
+  figures above are those of the kit table.
+- The core_clk tree leaves port registers up to 0.91 ns from the mean,
+  because each clock gate drives a subtree of its own.
 - The placed count is 22% over the 35,000 planned with `WAIT_ENTRIES` at its
-  least value of 8 (`signoff/pending`).
-- The stage margins in `flow/stage_margins.csv` are provisional until a routed
-  run measures the degradation from each stage to sign-off.
-- The RC table is the kit's values until `make rc-fit` has fitted it to
-  OpenRCX extraction of this block.
+  least value of 8.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
   (`read_slang`, `proc`), since Icarus 13 cannot read the RTL's unpacked arrays
   of structures.
