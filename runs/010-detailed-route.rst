@@ -104,6 +104,8 @@ electrical         fail      3,104 slew and 457 capacitance pins over at ss
 clocks             fail      port registers up to 0.91 ns from the mean at ss
 antenna            fail      1,282 nets
 routing            fail      router markers as above
+lvs                fail      217 shorts; met2 to met5 fill missing from the GDS
+drc                running   the kit's deck had not finished at this record
 =================  ========  ==================================================
 
 Hold is met in both modes at all three corners. The setup misses are the

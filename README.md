@@ -23,7 +23,7 @@ The block is **not signed off**. Run r3 (variant v3, flow of commit
 943ab2d, RTL of commit d220da9) went from synthesis to GDS, and the whole
 `signoff run` was run once on it (record 010). Its detailed route was
 stopped after six iterations with 21,818 router markers, and antennas were
-not repaired, so routing, antenna, slack, electrical and clock checks fail
+not repaired, so routing, antenna, slack, electrical, clock and LVS checks fail
 (`signoff/pending`). Every other check that has finished passes. The RTL is
 not frozen, because the congestion that leaves those markers may call for
 changes in the child-port logic.
@@ -61,7 +61,8 @@ variant v3.
 | Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` and fails on a broken one | `make scan-shift scan-shift-test` |
 | No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb`; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
 | Antennas | clean | 1,282 nets, not repaired | `signoff/pending` |
-| DRC, LVS | clean | see record 010 | `signoff run` |
+| LVS | clean | 217 shorts from the unfinished route; the met2 to met5 fill of the database is missing from the GDS | `signoff run`, record 010 |
+| DRC | clean | the kit's deck had not finished at commit of this table | `signoff run` |
 
 ## Open items
 
