@@ -108,6 +108,10 @@ lvs                fail      217 shorts; met2 to met5 fill missing from the GDS
 drc                running   the kit's deck had not finished at this record
 =================  ========  ==================================================
 
+The fill that the GDS lacks was written, but to layers 7/28, 9/28, 11/28
+and 13/28: the stream takes the LEF's layer numbers for fill, since the
+platform's layer map names no fill purpose.
+
 Hold is met in both modes at all three corners. The setup misses are the
 child-port output registers and the lock write-back, whose nets cross the
 congested column, with no repair after detailed routing.
