@@ -105,7 +105,8 @@ clocks             fail      port registers up to 0.91 ns from the mean at ss
 antenna            fail      1,282 nets
 routing            fail      router markers as above
 lvs                fail      217 shorts; met2 to met5 fill missing from the GDS
-drc                running   the kit's deck had not finished at this record
+drc                fail      3,635 markers in 12 rules, m1.2 spacing 2,280; fill as lvs
+record             fail      ``runs/signoff.csv`` not recorded for this route
 =================  ========  ==================================================
 
 The fill that the GDS lacks was written, but to layers 7/28, 9/28, 11/28

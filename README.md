@@ -23,8 +23,8 @@ The block is **not signed off**. Run r3 (variant v3, flow of commit
 943ab2d, RTL of commit d220da9) went from synthesis to GDS, and the whole
 `signoff run` was run once on it (record 010). Its detailed route was
 stopped after six iterations with 21,818 router markers, and antennas were
-not repaired, so routing, antenna, slack, electrical, clock and LVS checks fail
-(`signoff/pending`). Every other check that has finished passes. The RTL is
+not repaired, so routing, antenna, slack, electrical, clock, DRC and LVS checks fail
+(`signoff/pending`), and `runs/signoff.csv` is not recorded yet. Every other check passes: 22 in all. The RTL is
 not frozen, because the congestion that leaves those markers may call for
 changes in the child-port logic.
 
@@ -52,7 +52,7 @@ variant v3.
 | Starting utilisation | 46% | 46.07% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
 | Signals met1 to met4, grid met4 and met5 | as specified | pass; 21,818 router markers | record 010 |
-| Placed cells | about 35,000 | 42,803 logic cells and 10 macros (run r2) | `signoff/pending` |
+| Placed cells | about 35,000 | 51,497 after routing and repair (run r3 v3), 42,803 logic cells after placement (run r2), and 10 macros | `signoff/pending` |
 | Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power |
 | Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir |
 | Correlation, 500 worst paths and long nets | 5%, 8% | -10.61%, -13.24% with the kit RC table | `make correlation`, record 010 |
@@ -62,7 +62,7 @@ variant v3.
 | No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb`; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
 | Antennas | clean | 1,282 nets, not repaired | `signoff/pending` |
 | LVS | clean | 217 shorts from the unfinished route; the met2 to met5 fill of the database is missing from the GDS | `signoff run`, record 010 |
-| DRC | clean | the kit's deck had not finished at commit of this table | `signoff run` |
+| DRC | clean | 3,635 markers in 12 rules (m1.2 spacing 2,280), from the unfinished route | `signoff run`, record 010 |
 
 ## Open items
 
