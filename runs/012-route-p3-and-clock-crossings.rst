@@ -72,6 +72,25 @@ p6 (gates moved) +0.41 ns                +2.76 ns
 p7 (buffered)    +0.44 ns                +1.75 ns
 ===============  ======================  ======================
 
+Global routing of p7
+--------------------
+
+p7, the committed flow, was routed globally from the same placement. The
+table compares the two at the exit of global routing, after its repair.
+
+=======================================  ===========  ===========
+Figure after global routing and repair    p3           p7
+=======================================  ===========  ===========
+Setup slack (stage margin report)         -1.374 ns    -1.289 ns
+Setup slack after the tree                -0.261 ns    -0.403 ns
+Hold endpoints found by the repair        2,586        735
+Hold delay cells in the database          4,588        2,594
+Placed cells                              51,943       50,180
+Overflow (routing cells)                  417          330
+=======================================  ===========  ===========
+
+p7 was then taken on to detailed routing.
+
 Open
 ----
 

@@ -26,3 +26,4 @@ p2,this commit,place (density 0.40 and padding 1; margin measured only),-0.420,,
 p3,this commit,cts (scan order by clock net; c8 tree options),-0.261,,,,,,,011
 p4,this commit,cts (p3 with subtree balance and clock slew repair),-0.631,,,,,,,011
 p3,1345c76,global route (adjustments 0.20 0.20 0.10 0.10; repaired),-1.374,,,417,,,,012
+p7,bc46903,global route (repaired; margin measured only),-1.289,,,330,,,,012

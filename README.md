@@ -19,18 +19,49 @@ regions.
 
 ## Status
 
-The block is **not signed off**. Run r3 (variant v3, flow of commit
-943ab2d, RTL of commit d220da9) went from synthesis to GDS, and the whole
-`signoff run` was run once on it (record 010). Its detailed route was
-stopped after six iterations with 21,818 router markers, and antennas were
-not repaired, so routing, antenna, slack, electrical, clock, DRC and LVS checks fail
-(`signoff/pending`), and `runs/signoff.csv` is not recorded yet. Every other check passes: 22 in all. The RTL is
-not frozen, because the congestion that leaves those markers may call for
-changes in the child-port logic.
+The block is **not signed off**. The RTL is frozen (section below). The last
+complete `signoff run` is that of run r3 (variant v3, flow of commit 943ab2d,
+record 010): 22 checks pass, and routing, antenna, slack, electrical,
+clocks, DRC, LVS and record fail (`signoff/pending`).
+
+Since then the flow was changed to remove the congestion that left run r3's
+route unfinished (records 011 and 012): placement density 0.38, tree
+builder options, scan chains ordered by clock net, clock gates moved to
+their registers and buffered, gated subtrees balanced to the registers'
+mean arrival, slow clock pins moved to nearer leaves, fill layers in the
+stream map, and global-route adjustments of 0.20, 0.20, 0.10 and 0.10.
+Variant p3 (flow of commit 1345c76 without the subtree balance and the
+clock slew repair, which came with the same commit) went through global
+routing with 417 routing cells of overflow, and its detailed route
+converged from 81,387 markers to 9 after 43 iterations, where the run was
+ended before it wrote a database. It has not been signed off. Variant p7
+(flow of commit bc46903, the committed flow) went through global routing
+with 330 routing cells of overflow and setup -1.289 ns, and is being
+routed in detail.
+
+### RTL freeze
+
+The RTL is frozen at commit d220da9, the RTL of runs r3, p3 and p7. From
+here an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The table gives the design's size at freeze.
+
+| Figure | Value | Source |
+|---|---|---|
+| `WAIT_ENTRIES` | 8 | `rtl/raid_engine.sv` |
+| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers) | `signoff run`, size, run r3 v3 |
+| Placed cells after placement | 43,259 | run p3, `3_place.odb` |
+| Placed cells after the tree | 48,691 | run p7, `4_cts.odb` |
+| Placed cells after global routing | 51,943 | run p3, `5_1_grt.odb` |
+| Die | 2,985.0 x 1,990.0 um (3:2) | `flow/floorplan.py` |
+| Core | 2,964.7 x 1,966.56 um | `flow/floorplan.py` |
+| Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | `flow/floorplan.py` |
+| Macros | 10 (2.09 mm2) | `flow/floorplan.py` |
+
+### Targets
 
 The table gives each target of the requirements against its measured result.
-Bench figures come from commit f562db3, flow and sign-off figures from run r3
-variant v3.
+Bench figures come from commit f562db3. Sign-off figures come from run r3
+variant v3, stage figures from the runs named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,45 +74,45 @@ variant v3.
 | Mutants | signoff's bar | pass, three survivors | `signoff run`, mutants |
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` | `signoff run`, record 010 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -1.593 ns extracted (673 endpoints) on the unfinished route; -0.113 ns after the tree, -0.519 ns after global routing | record 010 |
-| Hold 50 ps, fast corner too | met | met in both modes at every corner; removal -0.024 ns in shift mode | record 010 |
-| Slew, capacitance, fanout | Liberty and SDC | 3,104 slew and 457 capacitance pins over at ss | record 010 |
-| Clock tree | port registers within 0.5 ns of the mean | 0.91 ns at ss; SRAM clock pins -0.50 to +0.58 ns from the register mean | `signoff run`, `scripts/clock_report.tcl` |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` of r3 v3 | `signoff run`, record 010 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | r3 v3: -1.593 ns extracted (673 endpoints). p3: -0.554 ns after placement, -0.261 ns after the tree, -1.374 ns after global routing | records 010 and 012 |
+| Hold 50 ps, fast corner too | met | r3 v3: met in func at every corner; removal -0.024 ns in shift mode | record 010 |
+| Slew, capacitance, fanout | Liberty and SDC | r3 v3: 3,104 slew and 457 capacitance pins over at ss | record 010 |
+| Clock tree | port registers within 0.5 ns of the mean | r3 v3: 0.91 ns at ss. After the subtree balance (p4, placement estimate) 373 of 12,050 registers lie over 0.5 ns from the mean, against 1,706 before | record 011 |
+| Clock pin slew | 150 ps at tt | r3 v3: 553 ps on 115 pins; pins over 0.20 ns at ss now move to a nearer leaf | records 010 and 011 |
 | Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
-| Starting utilisation | 46% | 46.07% | `make check-floorplan` |
+| Starting utilisation | 46% | 46.08% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass; 21,818 router markers | record 010 |
-| Placed cells | about 35,000 | 51,497 after routing and repair (run r3 v3), 42,803 logic cells after placement (run r2), and 10 macros | `signoff/pending` |
-| Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power |
-| Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass | record 010 |
+| Router markers | none | r3 v3: 21,818 after 6 iterations. p3: 9 after 43 iterations, run ended without a database | records 010 and 012 |
+| Placed cells | about 35,000 | 43,259 after placement and 51,943 after global routing (p3), and 10 macros | `signoff/pending` |
+| Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power, r3 v3 |
+| Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir, r3 v3 |
 | Correlation, 500 worst paths and long nets | 5%, 8% | -10.61%, -13.24% with the kit RC table | `make correlation`, record 010 |
 | RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`) | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 1.137, 1.480 and 1.074 ns for place, cts and grt | `flow/stage_margins.csv` |
-| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` and fails on a broken one | `make scan-shift scan-shift-test` |
-| No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb`; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
-| Antennas | clean | 1,282 nets, not repaired | `signoff/pending` |
-| LVS | clean | 217 shorts from the unfinished route; the met2 to met5 fill of the database is missing from the GDS | `signoff run`, record 010 |
-| DRC | clean | 3,635 markers in 12 rules (m1.2 spacing 2,280), from the unfinished route | `signoff run`, record 010 |
+| Stage margins from measured degradation | set and enforced | 1.137, 1.480 and 1.074 ns for place, cts and grt (run r3 v3) | `flow/stage_margins.csv` |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` of r3 v3 and fails on a broken one | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb` of r3 v3; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
+| Antennas | clean | r3 v3: 1,282 nets, not repaired | `signoff/pending` |
+| LVS | clean | r3 v3: 217 shorts; fill layers now in the stream map, not yet checked | record 010 |
+| DRC | clean | r3 v3: 3,635 markers in 12 rules (m1.2 spacing 2,280) | record 010 |
 
 ## Open items
 
-- Congestion: the child-port crossbar and the splitter lanes are packed
-  under their pins in the south band. Global routing converges only at
-  met1 and met2 adjustments of 0.10, and detailed routing then leaves met1
-  and met2 shorts there (records 008 to 010). The next step is to spread
-  those modules, or restructure the child-port selection, so that global
-  routing converges at adjustments near the flow's own.
-- The stage margins were measured on a route with detours and no repair
-  after routing. With them the flow stops at placement, which it should
-  until the congestion is removed. They are to be measured again on a clean
-  route.
-- The fitted RC table has not yet been used in a run, so the correlation
-  figures above are those of the kit table.
-- The core_clk tree leaves port registers up to 0.91 ns from the mean,
-  because each clock gate drives a subtree of its own.
-- The placed count is 22% over the 35,000 planned with `WAIT_ENTRIES` at its
-  least value of 8.
+- The route of p7, the committed flow, to GDS and a complete `signoff run`
+  on it, with `--record`. Then the stage margins and the correlation (with
+  the fitted RC table) measured again on that run.
+- Clock wires that cross a macro row: the tree still reaches some subtrees
+  round the macros, so the placement estimate is up to 1.75 ns early at
+  the registers (record 012), and global routing repairs setup and hold
+  that the tree's repair did not see.
+- The flow stops at placement with the present stage margins, which were
+  measured on the unfinished route of r3 v3. Measurement runs set
+  `STAGE_MARGIN_MEASURE=1`, which reports a miss and goes on.
+- An ECO stage on the routed database (repair after detailed routing) is
+  not yet in the flow.
+- The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
+  its least value of 8.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
   (`read_slang`, `proc`), since Icarus 13 cannot read the RTL's unpacked arrays
   of structures.
