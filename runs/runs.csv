@@ -27,3 +27,6 @@ p3,this commit,cts (scan order by clock net; c8 tree options),-0.261,,,,,,,011
 p4,this commit,cts (p3 with subtree balance and clock slew repair),-0.631,,,,,,,011
 p3,1345c76,global route (adjustments 0.20 0.20 0.10 0.10; repaired),-1.374,,,417,,,,012
 p7,bc46903,global route (repaired; margin measured only),-1.289,,,330,,,,012
+p7,bc46903,detailed route (0 markers at iteration 46; antenna repair then started the route again),,,,,0,,,013
+q1,bc46903 and trial,global route before repair (clock gates cloned per 20 registers; cells after the tree),-2.852,,,1306,,49861,,013
+q2,bc46903 and trial,global route after setup repair (core_clk trunk to the middle channel),-1.270,,,325,,,,013

@@ -34,10 +34,15 @@ Variant p3 (flow of commit 1345c76 without the subtree balance and the
 clock slew repair, which came with the same commit) went through global
 routing with 417 routing cells of overflow, and its detailed route
 converged from 81,387 markers to 9 after 43 iterations, where the run was
-ended before it wrote a database. It has not been signed off. Variant p7
-(flow of commit bc46903, the committed flow) went through global routing
-with 330 routing cells of overflow and setup -1.289 ns, and is being
-routed in detail.
+ended before it wrote a database. Variant p7 (flow of commit bc46903, the
+committed flow) went through global routing with 330 routing cells of
+overflow and setup -1.289 ns, and its detailed route reached no marker at
+iteration 46 (record 013). The antenna repair that the flow then runs
+found 1,239 violations, and the detailed route that follows it started
+again from 83,570 markers. That route was still running when this commit
+was made, so p7 has no database after routing yet and has not been signed
+off. Two trials on the core_clk tree (q1, q2 in record 013) were judged at
+global routing and rejected.
 
 ### RTL freeze
 
@@ -84,7 +89,7 @@ variant v3, stage figures from the runs named.
 | Starting utilisation | 46% | 46.08% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
 | Signals met1 to met4, grid met4 and met5 | as specified | pass | record 010 |
-| Router markers | none | r3 v3: 21,818 after 6 iterations. p3: 9 after 43 iterations, run ended without a database | records 010 and 012 |
+| Router markers | none | r3 v3: 21,818 after 6 iterations. p7: none after 46 iterations, before the antenna repair's new route | records 010 and 013 |
 | Placed cells | about 35,000 | 43,259 after placement and 51,943 after global routing (p3), and 10 macros | `signoff/pending` |
 | Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power, r3 v3 |
 | Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir, r3 v3 |
@@ -99,9 +104,16 @@ variant v3, stage figures from the runs named.
 
 ## Open items
 
-- The route of p7, the committed flow, to GDS and a complete `signoff run`
-  on it, with `--record`. Then the stage margins and the correlation (with
-  the fitted RC table) measured again on that run.
+- The route of p7 to GDS and a complete `signoff run` on it, with
+  `--record`. Then the stage margins and the correlation (with the fitted
+  RC table) measured again on that run. Antennas are repaired only after
+  detailed routing, and that repair makes the router start again
+  (record 013), which doubles the route's 3.5 hours.
+- Setup at global routing (-1.289 ns in p7) comes largely from the clock:
+  core_clk reaches the registers at 5.7 to 6.8 ns at ss and the paths share
+  only 0.7 ns of it, so the 5% derate costs up to 1.2 ns on a path. Cloning
+  the clock gates (q1) and a trunk to the middle channel (q2) did not
+  shorten the unshared part (record 013).
 - Clock wires that cross a macro row: the tree still reaches some subtrees
   round the macros, so the placement estimate is up to 1.75 ns early at
   the registers (record 012), and global routing repairs setup and hold
