@@ -97,6 +97,39 @@ final: route
 	$(FLOW_ORFS) finish
 
 # ----------------------------------------------------------------------------
+# Repair round on a routed variant
+# ----------------------------------------------------------------------------
+
+# make -f flow/flow.mk eco ECO_FROM=p7 ECO_VARIANT=p7_eco, then do-6_report
+# and do-gds on the new variant finish it.
+ECO_FROM    ?= base
+ECO_VARIANT ?= $(ECO_FROM)_eco
+ECO_SOURCE  ?= $(FLOW_BUILD)/results/sky130hd/raid_engine/$(ECO_FROM)
+ECO_RESULTS  = $(FLOW_BUILD)/results/sky130hd/raid_engine/$(ECO_VARIANT)
+ECO_INPUTS   = $(wildcard $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_*) \
+               $(addprefix $(ECO_SOURCE)/,3_place.sdc 4_cts.sdc 5_route.sdc)
+
+# Scratch knobs: ECO_DRT_END_ITERATION caps each detailed route, and
+# ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty).
+ECO_DRT_END_ITERATION ?=
+ECO_ANTENNA_ROUNDS    ?=
+
+.PHONY: eco
+eco:
+	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb not found"; exit 1; }
+	@test -f $(ECO_SOURCE)/6_final.spef || { echo "eco: $(ECO_SOURCE)/6_final.spef not found, run do-finish on $(ECO_FROM) first"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_INPUTS) $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	ECO_SOURCE=$(ECO_SOURCE) \
+	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+	  $(if $(HOLD_SLACK_MARGIN),HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

@@ -148,11 +148,34 @@ routing restricted to nets longer than the congested column's reach, or
 diodes placed before global routing on the macro inputs, are the next
 options.
 
+ECO stage, first run
+--------------------
+
+The scripted repair round on a routed database (``flow/eco.tcl``) was run
+once, on the unfinished route of r3 v3, with each detailed route capped
+at one iteration and one antenna round, at 4 threads. It reads the
+source's extracted parasitics for both corners, repairs slew, setup and
+hold with the clock tree held, locks every unchanged cell around
+legalisation, and routes only the changed nets::
+
+    eco: before setup  -1.301 ns tns  -177.570 ns  hold  -0.429 ns tns   -14.117 ns  slew  2327  cap   377
+    eco: 1067 cells added, 379 resized, 51108 locked
+    eco: 166 cells moved, wires of 3194 changed nets removed
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Two pins lost their access points beside moved cells (DRT-1231), and
+their nets' wires were removed and routed again, as the script does. The
+run stopped after 80 minutes at the placement check after fill, because
+the fillers took the padded sites beside a ``conb_1``. The padding is now
+cleared before fill. That change has not been run, and the round has no
+figures after repair yet.
+
 Open
 ----
 
 - The second detailed route of p7, then its GDS, the whole sign-off with
   ``--record``, the scan and four-state checks on its netlist, the stage
   margins and the correlation with the fitted RC table.
+- The ECO round run to its end, then on the clean route of p7.
 - The unshared depth of the core_clk tree, which sets about 1 ns of the
   setup miss at global routing.

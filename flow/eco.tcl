@@ -1,0 +1,371 @@
+# ============================================================================
+# eco.tcl    timing repair round on a routed database
+# ============================================================================
+
+set source_dir  $::env(ECO_SOURCE)
+set start_db    $::env(RESULTS_DIR)/6_0_eco_in.odb
+set source_spef $source_dir/6_final.spef
+set eco_report  $::env(REPORTS_DIR)/6_0_eco.rpt
+
+set hold_margin 0.10
+if {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+
+# The figures before the round come from the extracted wires only, so a
+# source without its SPEF stops the run here.
+if {![file exists $source_spef]} {
+  error "eco: $source_spef not found. Run the finish stage (do-finish) on $source_dir first, since the timing before the round is read from its extracted parasitics."
+}
+if {![file exists $start_db]} {
+  error "eco: $start_db not found."
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $start_db
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_spef
+}
+
+# ----------------------------------------------------------------------------
+# Round figures
+# ----------------------------------------------------------------------------
+
+proc report_round {stage {route_markers ""} {antenna_nets ""}} {
+  set line [format "eco: %-6s setup %7.3f ns tns %9.3f ns  hold %7.3f ns tns %9.3f ns  slew %5d  cap %5d" \
+    $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  if {$route_markers ne ""} {
+    append line [format "  drt %6d" $route_markers]
+  }
+  if {$antenna_nets ne ""} {
+    append line [format "  antenna %5d" $antenna_nets]
+  }
+  puts $line
+  set report [open $::eco_report a]
+  puts $report $line
+  close $report
+}
+
+# Pins, masters and places of each signal net, to find the nets the round changed.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+file delete $eco_report
+report_round before
+
+# ============================================================================
+# Cells and nets before repair
+# ============================================================================
+
+# Metal fill goes with the filler cells and is put back after the route.
+remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set signatures_before [net_signatures $block]
+
+# ----------------------------------------------------------------------------
+# Clock tree held
+# ----------------------------------------------------------------------------
+
+# Clock nets are held by dont_touch, and so are the tree's buffers and
+# inverters, whose inputs are all on clock nets. Sinks and clock gates
+# cannot be, since dont_touch on a cell also stops buffering on its data
+# pins (RSZ-3006). Their masters' families are barred instead, because a
+# resized cell moves its clock pin and its clock net would be routed again.
+set held_nets    {}
+set held_insts   {}
+set clock_cells  [dict create]
+set barred_names [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+dict for {name master} $clock_cells {
+  set inst [$block findInst $name]
+  set tree_cell 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      set tree_cell 0
+    }
+  }
+  if {$tree_cell} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  } else {
+    dict set barred_names [regsub {_[0-9]+$} $master ""]_* 1
+  }
+}
+set barred [dict keys $barred_names]
+if {[llength $barred]} {
+  set_dont_use $barred
+}
+puts "eco: [llength $held_nets] clock nets and [llength $held_insts] tree cells held, families barred: $barred"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Changed nets get placement estimates, and every other net keeps its
+# extracted parasitics. A database read from disk has guides but no global
+# routes, and routes rebuilt from the guides miss some pins' access points,
+# where global-route estimates stop (RSZ-0074). Routing each changed net
+# globally instead ran for over 20 minutes.
+est::set_parasitics_src placement
+
+set dont_use_cells {}
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set dont_use_cells $::env(DONT_USE_CELLS)
+  set_dont_use $dont_use_cells
+}
+
+repair_design -verbose
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+if {[llength $barred]} {
+  unset_dont_use $barred
+}
+if {[llength $dont_use_cells]} {
+  set_dont_use $dont_use_cells
+}
+
+set clock_resized 0
+dict for {name master} $clock_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    incr clock_resized
+  }
+}
+if {$clock_resized} {
+  puts "eco: warning, $clock_resized cells on clock nets were changed by the repair"
+}
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+# Cells the round left alone are locked, so that only new and resized
+# cells move and the routes of untouched nets stay valid.
+set locked  {}
+set added   0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location status
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $added cells added, $resized resized, [llength $locked] locked"
+
+source $::env(FLOW_SCRIPTS)/legalise.tcl
+detailed_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Global route of changed nets
+# ============================================================================
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+
+set changed_nets {}
+set signatures_after [net_signatures $block]
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  lappend changed_nets $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $moved cells moved, wires of [llength $changed_nets] changed nets removed"
+
+# The global router skips every net that still has its wires and takes
+# those wires as blockages, so only the changed nets get guides. An
+# incremental session rebuilds its routes from stored guides that miss some
+# pins (GRT-0304, then GRT-0703), and did not close within 5 minutes. A
+# list of nets (set_nets_to_route) leaves the antenna repair without the
+# other nets, where it crashes.
+source $::env(FLOW_SCRIPTS)/grt_pre.tcl
+
+# Ten rounds of extra iterations are run. Of 50, the first 24 took 4
+# minutes for 3,194 nets, each slower than the last, and the overflow that
+# is left is judged by detailed routing.
+global_route -allow_congestion -verbose -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[info exists ::env(ECO_DRT_END_ITERATION)] && $::env(ECO_DRT_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
+}
+
+# A pin of an untouched net can lose its access points beside a moved cell
+# (DRT-1231), which stops the router. That net's wire is removed and the
+# route is run again.
+proc route_detail {block route_args} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 on $pin, which names no cell"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: DRT-1231 on $pin, which has no routed net to clear"
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wire of [$net getName] removed for pin access at $pin"
+    }
+  }
+  error "eco: detailed routing still stops on DRT-1231 after [expr {$attempt - 1}] attempts"
+}
+
+route_detail $block $route_args
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# repair_antennas clears the router's congestion allowance unless given
+# -allow_congestion, and then marks the saved guides congested, which
+# stops the next detailed route (DRT-0352).
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![check_antennas -report_file $antenna_report]} {
+    break
+  }
+  if {![repair_antennas -allow_congestion]} {
+    break
+  }
+  route_detail $block $route_args
+}
+set antenna_nets  [check_antennas -report_file $antenna_report]
+set route_markers [drt::detailed_route_num_drvs]
+
+# ============================================================================
+# Fill and results
+# ============================================================================
+
+# The fillers take the sites beside each conb_1, which the padding check
+# then flags (DPL-0011), so the padding goes once every cell is placed.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
+
+# ----------------------------------------------------------------------------
+# Figures after the round
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+report_round after $route_markers $antenna_nets
+
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

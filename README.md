@@ -121,8 +121,13 @@ variant v3, stage figures from the runs named.
 - The flow stops at placement with the present stage margins, which were
   measured on the unfinished route of r3 v3. Measurement runs set
   `STAGE_MARGIN_MEASURE=1`, which reports a miss and goes on.
-- An ECO stage on the routed database (repair after detailed routing) is
-  not yet in the flow.
+- The ECO stage (`make -f flow/flow.mk eco ECO_FROM=p7`, `flow/eco.tcl`)
+  has run once, on the unfinished route of r3 v3 with each detailed route
+  capped at one iteration: repair, legalisation, the route of the 3,194
+  changed nets and one antenna round ran, and the run stopped at the
+  placement check after fill (DPL-0033, padding beside a `conb_1`). The
+  padding is now cleared before fill, which has not been run again, and
+  the stage has not yet run on a clean route.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
   its least value of 8.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
