@@ -135,5 +135,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ----------------------------------------------------------------------------
 
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/legalise.tcl
+
+# In p7 the detailed route reached no marker after 46 iterations, then the
+# antenna repair after it added 4,174 diodes and the route started again from
+# 83,570 markers (record 013). The route now ends at its first clean pass, and
+# the antenna violations are repaired by the ECO stage (flow/eco.tcl), which
+# routes only the nets it changes.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export USE_FILL             = 1
 export SKIP_REPORT_METRICS  = 1
