@@ -127,3 +127,104 @@ foreach inst [$block getInsts] {
 puts "clock_root: $buffered clock gates given an output buffer"
 global_connect
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Ungated registers in regional groups
+# ----------------------------------------------------------------------------
+
+# The tree builder gave the ungated registers a tree of their own beside the
+# gates' tree, and padded its root with ten delay buffers (2.8 ns at ss) to
+# match the gated subtrees. A path from such a register into a gated subtree
+# then shared only the root buffer, and the 5% derate on the rest cost up to
+# 1.2 ns (record 013). Each region's ungated registers are driven by a
+# clkbuf_16 instead, so that they hang from the same top tree as the gates.
+set root    [$block findNet clk_root]
+set columns 4
+set rows    3
+set members {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend members [list $x $y $iterm]
+  }
+}
+
+# k-means from a regular grid of centres
+set core    [$block getCoreArea]
+set centres {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    lappend centres [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}] \
+                          [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]]
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set sums   [lrepeat [llength $centres] {0 0 0}]
+  set groups {}
+  foreach member $members {
+    lassign $member x y
+    set nearest 0
+    set nearest_distance 1e30
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    lappend groups $nearest
+    lassign [lindex $sums $nearest] sum_x sum_y count
+    lset sums $nearest [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  }
+  set index 0
+  foreach sum $sums {
+    lassign $sum sum_x sum_y count
+    if {$count} {
+      lset centres $index [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    incr index
+  }
+}
+
+# one driver per group, on the register nearest its centre
+set drivers 0
+set index   0
+foreach centre $centres {
+  set sinks {}
+  foreach member $members group $groups {
+    if {$group == $index} {
+      lappend sinks $member
+    }
+  }
+  if {[llength $sinks]} {
+    set place ""
+    set place_distance 1e30
+    foreach sink $sinks {
+      lassign $sink x y
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $place_distance} {
+        set place [list $x $y]
+        set place_distance $distance
+      }
+    }
+    set net [odb::dbNet_create $block clk_registers_$index]
+    $net setSigType CLOCK
+    foreach sink $sinks {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $master clk_registers_${index}_driver]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    incr drivers
+  }
+  incr index
+}
+puts "clock_root: [llength $members] ungated core_clk registers behind $drivers regional drivers"
+global_connect
+detailed_placement
