@@ -117,7 +117,7 @@ proc balance_clock_gates {threshold_ns buffer_master step_ns} {
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name   [$gate getName]_delay_$stage
         set buffer [odb::dbInst_create $block $master [regsub -all {[^A-Za-z0-9_]} $name _]]
-        set net    [odb::dbNet_create $block [$buffer getName]]
+        set net    [odb::dbNet_create $block [$buffer getName]_out]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $net

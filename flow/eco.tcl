@@ -40,6 +40,22 @@ foreach corner $::env(CORNERS) {
 read_db $start_db
 set block [ord::get_db_block]
 
+# A net named like a cell cannot be written as Verilog. The subtree balance
+# of commit 1345c76 to c1dda4c gave its delay buffers' nets their own names.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_out$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_out$suffix
+    incr renamed
+  }
+}
+puts "eco: $renamed nets named like a cell renamed"
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
