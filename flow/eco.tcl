@@ -40,8 +40,17 @@ foreach corner $::env(CORNERS) {
 read_db $start_db
 set block [ord::get_db_block]
 
-# A net named like a cell cannot be written as Verilog. The subtree balance
-# of commit 1345c76 to c1dda4c gave its delay buffers' nets their own names.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_spef
+}
+
+# A net named like a cell cannot be written as Verilog, so it is renamed
+# once its parasitics are read. The subtree balance of commits 1345c76 to
+# c1dda4c gave its delay buffers' nets their buffers' names.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -55,14 +64,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $renamed nets named like a cell renamed"
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_spef
-}
 
 # ----------------------------------------------------------------------------
 # Round figures
