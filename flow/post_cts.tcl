@@ -48,7 +48,7 @@ proc drives_register {net} {
 
 set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]] || [clock_source $net] ne "clk" || ![drives_register $net]} {
+  if {![string match clknet_leaf_* [$net getName]] || [clock_source $net] ne "clk" || ![drives_register $net]} {
     continue
   }
   foreach iterm [$net getITerms] {
