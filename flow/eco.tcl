@@ -194,9 +194,13 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $dont_use_cells
 }
 
-repair_design -verbose
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# ECO_REPAIR=0 leaves the cells as they are, for a round that only renames
+# nets, repairs antennas and puts the fill back.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
+  repair_design -verbose
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 foreach net $held_nets {
   $net setDoNotTouch 0

@@ -110,9 +110,11 @@ ECO_INPUTS   = $(wildcard $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_*) \
                $(addprefix $(ECO_SOURCE)/,3_place.sdc 4_cts.sdc 5_route.sdc)
 
 # Scratch knobs: ECO_DRT_END_ITERATION caps each detailed route, and
-# ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty).
+# ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty). ECO_REPAIR=0 skips
+# the timing and electrical repair.
 ECO_DRT_END_ITERATION ?=
 ECO_ANTENNA_ROUNDS    ?=
+ECO_REPAIR            ?=
 
 .PHONY: eco
 eco:
@@ -122,7 +124,7 @@ eco:
 	cp $(ECO_INPUTS) $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
 	ECO_SOURCE=$(ECO_SOURCE) \
-	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
