@@ -30,3 +30,8 @@ p7,bc46903,global route (repaired; margin measured only),-1.289,,,330,,,,012
 p7,bc46903,detailed route (0 markers at iteration 46; antenna repair then started the route again),,,,,0,,,013
 q1,bc46903 and trial,global route before repair (clock gates cloned per 20 registers; cells after the tree),-2.852,,,1306,,49861,,013
 q2,bc46903 and trial,global route after setup repair (core_clk trunk to the middle channel),-1.270,,,325,,,,013
+p8,acc53f2,detailed route and sign-off (global route of p7; no antenna repair after routing),-0.807,-30.15,met,330,0,,696520,014
+p8_eco,f08c940,ECO round with repair (route stuck at 3159 markers; run ended on a script error),,,,,3159,,,014
+p8_fix,70daeb9,ECO round without repair and sign-off (nets renamed; fill back),-0.697,-27.37,met,,1690 (deck),,696520,014
+r1,f3f1462 (scratch names),global route after repair (ungated registers in regional groups),-0.875,-37.44,,300,,,,014
+r2,c1dda4c,global route after repair (register groups and antenna jumpers),-1.200,-80.92,,,,,,014
