@@ -9,44 +9,42 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block, so flat timing is the block's own.
 The specification is in `doc/`.
 
-<img src="runs/010-congestion-drc-v3.png" width="450" alt="routed raid_engine, run r3 v3, congestion and router markers">
+<img src="runs/014-route-p8.png" width="450" alt="routed raid_engine, run p8">
 
-The picture shows run r3 (variant v3) after detailed routing, as the flow's
-congestion map: macro rows in the middle (map and lock way 1 north, parent
-banks and lock way 0 south), the fabric logic along the south edge, and the
-router's remaining markers as white crosses in the child-port and splitter
-regions.
+The picture shows run p8 after detailed routing: macro rows in the middle
+(map and lock way 1 north, parent banks and lock way 0 south), the fabric
+logic along the south edge, and the child-port wiring in the south band.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (section below). The last
-complete `signoff run` is that of run r3 (variant v3, flow of commit 943ab2d,
-record 010): 22 checks pass, and routing, antenna, slack, electrical,
-clocks, DRC, LVS and record fail (`signoff/pending`).
+The block is **not signed off**. The RTL is frozen (section below). The
+figures below come from runs p8 and p8_fix (record 014), made with the flow
+of commits acc53f2 and 70daeb9. The flow at this commit is that of p8 with
+two later fixes: the subtree balance names its nets apart from its cells
+(commit e6c25d9), and the ECO stage renames such nets on older databases.
 
-Since then the flow was changed to remove the congestion that left run r3's
-route unfinished (records 011 and 012): placement density 0.38, tree
-builder options, scan chains ordered by clock net, clock gates moved to
-their registers and buffered, gated subtrees balanced to the registers'
-mean arrival, slow clock pins moved to nearer leaves, fill layers in the
-stream map, and global-route adjustments of 0.20, 0.20, 0.10 and 0.10.
-Variant p3 (flow of commit 1345c76 without the subtree balance and the
-clock slew repair, which came with the same commit) went through global
-routing with 417 routing cells of overflow, and its detailed route
-converged from 81,387 markers to 9 after 43 iterations, where the run was
-ended before it wrote a database. Variant p7 (flow of commit bc46903, the
-committed flow) went through global routing with 330 routing cells of
-overflow and setup -1.289 ns, and its detailed route reached no marker at
-iteration 46 (record 013). The antenna repair that the flow then runs
-found 1,239 violations, and the detailed route that follows it started
-again from 83,570 markers. That route was still running when this commit
-was made, so p7 has no database after routing yet and has not been signed
-off. Two trials on the core_clk tree (q1, q2 in record 013) were judged at
-global routing and rejected.
+Run p8 is the first clean route of the full design: the global route of
+p7 (record 013) taken through detailed routing to no router marker in
+46 iterations (3 h 07 min at 8 threads), with fill and GDS. Its complete
+`signoff run` passes routing, DRC and LVS, and hold in both modes at every
+corner. Setup misses by 0.807 ns at ss_100C_1v60 on 103 endpoints. The
+checks that read the final netlist could not run on p8, since 134 nets of
+the subtree balance carried their cell's name.
+
+Run p8_fix is the ECO stage without timing repair on p8
+(`make -f flow/flow.mk eco ECO_FROM=p8 ECO_VARIANT=p8_fix ECO_REPAIR=0
+ECO_ANTENNA_ROUNDS=0`, then `do-6_report do-gds`). It renamed those nets,
+and its complete `signoff run` passes equivalence, structure, crossings,
+the gate-level bench, power, IR, parasitics and LVS. The round brought
+1,688 met3 minimum-area markers and three on met1, which p8 did not have.
+Both runs miss setup (-0.697 ns in p8_fix), antennas (1,239 nets),
+slew and capacitance (575 and 87 pins at ss), and the port register skew
+and clock pin slew of the tree (`signoff/pending`). The repaired ECO round
+on p8 was left with 3,159 router markers and has no database.
 
 ### RTL freeze
 
-The RTL is frozen at commit d220da9, the RTL of runs r3, p3 and p7. From
+The RTL is frozen at commit d220da9, the RTL of runs r3, p3, p7 and p8. From
 here an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The table gives the design's size at freeze.
 
@@ -57,6 +55,7 @@ named in its commit. The table gives the design's size at freeze.
 | Placed cells after placement | 43,259 | run p3, `3_place.odb` |
 | Placed cells after the tree | 48,691 | run p7, `4_cts.odb` |
 | Placed cells after global routing | 51,943 | run p3, `5_1_grt.odb` |
+| Placed cells after routing | 50,180 besides taps and fill | run p8, `6_final.odb` |
 | Die | 2,985.0 x 1,990.0 um (3:2) | `flow/floorplan.py` |
 | Core | 2,964.7 x 1,966.56 um | `flow/floorplan.py` |
 | Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | `flow/floorplan.py` |
@@ -65,8 +64,8 @@ named in its commit. The table gives the design's size at freeze.
 ### Targets
 
 The table gives each target of the requirements against its measured result.
-Bench figures come from commit f562db3. Sign-off figures come from run r3
-variant v3, stage figures from the runs named.
+Bench figures come from commit f562db3. Sign-off figures come from runs p8
+and p8_fix (record 014), stage figures from the runs named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -79,55 +78,57 @@ variant v3, stage figures from the runs named.
 | Mutants | signoff's bar | pass, three survivors | `signoff run`, mutants |
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` of r3 v3 | `signoff run`, record 010 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | r3 v3: -1.593 ns extracted (673 endpoints). p3: -0.554 ns after placement, -0.261 ns after the tree, -1.374 ns after global routing | records 010 and 012 |
-| Hold 50 ps, fast corner too | met | r3 v3: met in func at every corner; removal -0.024 ns in shift mode | record 010 |
-| Slew, capacitance, fanout | Liberty and SDC | r3 v3: 3,104 slew and 457 capacitance pins over at ss | record 010 |
-| Clock tree | port registers within 0.5 ns of the mean | r3 v3: 0.91 ns at ss. After the subtree balance (p4, placement estimate) 373 of 12,050 registers lie over 0.5 ns from the mean, against 1,706 before | record 011 |
-| Clock pin slew | 150 ps at tt | r3 v3: 553 ps on 115 pins; pins over 0.20 ns at ss now move to a nearer leaf | records 010 and 011 |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` of p8_fix; on p8 the netlist could not be read (134 nets named like their cells) | `signoff run`, record 014 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | p8: -0.807 ns extracted (103 endpoints, -30.15 ns). p8_fix: -0.697 ns (103 endpoints, -27.37 ns). Stage exits of p8: -0.554 ns after placement (p3), -0.403 ns after the tree and -1.289 ns after global routing (p7) | records 013 and 014 |
+| Hold 50 ps, fast corner too | met | p8 and p8_fix: met in both modes at every corner | record 014 |
+| Slew, capacitance, fanout | Liberty and SDC | p8_fix: 575 slew and 87 capacitance pins over at ss, no repair after routing | record 014 |
+| Clock tree | port registers within 0.5 ns of the mean | p8: 7 of 657 over, worst 2.16 ns at ss. p8_fix: 102 of 657 over, worst 1.98 ns | record 014 |
+| Clock pin slew | 150 ps at tt | p8_fix: 436 of 12,344 pins over, worst 1.34 ns | record 014 |
 | Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.08% | `make check-floorplan` |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass | record 010 |
-| Router markers | none | r3 v3: 21,818 after 6 iterations. p7: none after 46 iterations, before the antenna repair's new route | records 010 and 013 |
-| Placed cells | about 35,000 | 43,259 after placement and 51,943 after global routing (p3), and 10 macros | `signoff/pending` |
-| Power (workload, tt) | reported | 142 mW, an estimate with 5 mW per SRAM | `signoff run`, power, r3 v3 |
-| Static IR drop | 3% per rail | 0.44% (VDD), fed at the met5 strap ends | `signoff run`, ir, r3 v3 |
-| Correlation, 500 worst paths and long nets | 5%, 8% | -10.61%, -13.24% with the kit RC table | `make correlation`, record 010 |
-| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`) | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 1.137, 1.480 and 1.074 ns for place, cts and grt (run r3 v3) | `flow/stage_margins.csv` |
-| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` of r3 v3 and fails on a broken one | `make scan-shift scan-shift-test` |
-| No unknown control output after reset (Icarus) | pass | pass on the RTL and on `6_final.odb` of r3 v3; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
-| Antennas | clean | r3 v3: 1,282 nets, not repaired | `signoff/pending` |
-| LVS | clean | r3 v3: 217 shorts; fill layers now in the stream map, not yet checked | record 010 |
-| DRC | clean | r3 v3: 3,635 markers in 12 rules (m1.2 spacing 2,280) | record 010 |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass | records 010 and 014 |
+| Router markers | none | p8: none after 46 iterations. p8_fix: 1 | record 014 |
+| Placed cells | about 35,000 | 50,180 besides taps and fill after routing (p8), and 10 macros | `signoff/pending` |
+| Power (workload, tt) | reported | 142.33 mW, an estimate with 5 mW per SRAM | `signoff run`, power, p8_fix |
+| Static IR drop | 3% per rail | 0.44% (VDD, 7.87 mV worst), fed at the met5 strap ends | `signoff run`, ir, p8_fix |
+| Correlation, 500 worst paths and long nets | 5%, 8% | p8: +10.39% (fails), +3.12% (passes) with the fitted RC table | `make correlation`, record 014 |
+| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`); the fit to p8 differs by under 3% per layer | `make rc-fit`, record 014 |
+| Stage margins from measured degradation | set and enforced | 0.253, 0.404 and -0.482 ns for place, cts and grt (run p8) | `flow/stage_margins.csv` |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` of p8_fix and fails on both broken copies | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on the RTL (record 010) and on `6_final.odb` of p8_fix; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
+| Antennas | clean | p8 and p8_fix: 1,239 nets, not repaired | `signoff/pending` |
+| LVS | clean | pass on p8 and on p8_fix | `signoff run`, record 014 |
+| DRC | clean | p8: pass. p8_fix: m3.6 minimum area 1,688, m1.1 2, m1.2 1 | `signoff run`, record 014 |
 
 ## Open items
 
-- The route of p7 to GDS and a complete `signoff run` on it, with
-  `--record`. Then the stage margins and the correlation (with the fitted
-  RC table) measured again on that run. Antennas are repaired only after
-  detailed routing, and that repair makes the router start again
-  (record 013), which doubles the route's 3.5 hours.
-- Setup at global routing (-1.289 ns in p7) comes largely from the clock:
-  core_clk reaches the registers at 5.7 to 6.8 ns at ss and the paths share
-  only 0.7 ns of it, so the 5% derate costs up to 1.2 ns on a path. Cloning
-  the clock gates (q1) and a trunk to the middle channel (q2) did not
-  shorten the unshared part (record 013).
-- Clock wires that cross a macro row: the tree still reaches some subtrees
-  round the macros, so the placement estimate is up to 1.75 ns early at
-  the registers (record 012), and global routing repairs setup and hold
-  that the tree's repair did not see.
-- The flow stops at placement with the present stage margins, which were
-  measured on the unfinished route of r3 v3. Measurement runs set
+- Setup at ss (-0.807 ns in p8) on the paths from the ungated register
+  tree into the gated subtrees, which share only the root buffer. The tree
+  builder pads the ungated registers' tree with ten delay buffers (record
+  014). Regional groups for those registers (trial r1) gained 0.19 ns at
+  global routing, but a second run (r2) did not repeat it, so the change
+  is out of the flow until a detailed route judges it.
+- The repaired ECO round on p8 routed its 999 changed nets to 3,159
+  markers, where the router stalled, and left no database. The round
+  without repair (p8_fix) made a readable netlist but brought 1,688
+  minimum-area markers on met3. Neither cause was found yet.
+- Antennas (1,239 nets): the detailed route now ends at its first clean
+  pass (commit acc53f2), and the ECO stage's antenna rounds have not run on
+  a clean route. Jumpers at global routing took 1,348 violations to 828 in
+  trial r1 and are out of the flow with the register groups.
+- Slew and capacitance after routing, port register skew and clock pin
+  slew at the typical corner (`signoff/pending`).
+- Path delay correlation +10.39% against 5%. Net capacitance passes.
+- With the stage margins measured on p8, the flow stops at placement
+  (-0.554 ns against 0.253 ns). Measurement runs set
   `STAGE_MARGIN_MEASURE=1`, which reports a miss and goes on.
-- The ECO stage (`make -f flow/flow.mk eco ECO_FROM=p7`, `flow/eco.tcl`)
-  has run once, on the unfinished route of r3 v3 with each detailed route
-  capped at one iteration: repair, legalisation, the route of the 3,194
-  changed nets and one antenna round ran, and the run stopped at the
-  placement check after fill (DPL-0033, padding beside a `conb_1`). The
-  padding is now cleared before fill, which has not been run again, and
-  the stage has not yet run on a clean route.
+- `make signoff` has not been run from a clean checkout in one go. In the
+  runs of record 014 the tree took 10 minutes, global routing 1.5 hours
+  and detailed routing 3.1 hours at 8 threads, and the sign-off about 35
+  minutes.
+- runs/signoff.csv is not recorded, since no route yet passes routing,
+  DRC and LVS with a netlist that the sign-off can read.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
   its least value of 8.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
