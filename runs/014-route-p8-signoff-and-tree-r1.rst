@@ -85,7 +85,10 @@ The whole sign-off of p8_fix (``-j 6``) then read the netlist: rtl,
 structure, crossings, equivalence, the gate-level bench, power, IR and
 parasitics pass, and so does LVS. The round cost the route, though. The
 kit's deck finds 1,688 met3 minimum-area markers (m3.6) and three on met1
-that p8 did not have, and routing reports them too. Setup is -0.697 ns
+that p8 did not have, and routing reports them too. They lie on untouched
+signal nets (``advance``, ``alloc[27]``, ``clk`` at 1,490.8 um, 1,959.4
+um), as if the router had dropped minimum-area patches of routes that it
+read back from the database. That was not confirmed. Setup is -0.697 ns
 (103 endpoints), and 102 port registers lie over 0.5 ns from the core_clk
 mean at ss against 7 in p8, a change that was not looked into. The scan
 shift simulation passes on all eight chains of p8_fix and fails on both
