@@ -122,6 +122,8 @@ export HOLD_SLACK_MARGIN      = 0.10
 # which judges it, and the congestion report stays with the run.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
+# Antennas are repaired by flow/grt_antenna.tcl in POST_GLOBAL_ROUTE_TCL, with
+# a ratio margin and diodes only, in place of the stock repair.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
@@ -138,9 +140,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/legalise.tcl
 
 # In p7 the detailed route reached no marker after 46 iterations, then the
 # antenna repair after it added 4,174 diodes and the route started again from
-# 83,570 markers (record 013). The route now ends at its first clean pass, and
-# the antenna violations are repaired by the ECO stage (flow/eco.tcl), which
-# routes only the nets it changes.
+# 83,570 markers (record 013). The route now ends at its first clean pass;
+# the antennas are repaired on the global routes, and any left by the
+# detailed route go to the ECO stage (flow/eco.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export USE_FILL             = 1
 export SKIP_REPORT_METRICS  = 1
