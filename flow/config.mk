@@ -119,8 +119,11 @@ export HOLD_SLACK_MARGIN      = 0.10
 
 # The router's rounds stall at a few hundred routing cells of overflow in the
 # child-port logic (record 008), so the route is passed to detailed routing,
-# which judges it, and the congestion report stays with the run.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# which judges it, and the congestion report stays with the run. Its overflow
+# is least near round 15 and grows again from round 21, when it runs nets
+# straight over the macros (1,060 cells of overflow after 15 rounds, 1,864
+# after 30, record 016).
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
 # Antennas are repaired by flow/grt_antenna.tcl in POST_GLOBAL_ROUTE_TCL, with
 # a ratio margin and diodes only, in place of the stock repair.

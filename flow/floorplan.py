@@ -26,6 +26,7 @@ CORE_MARGIN   = 10.0    # die edge to core edge, um
 TAP_PITCH     = 28.0    # tapcell -distance 14 puts one tap in each row every 28 um
 EDGE_KEEPOUT  = 30.0    # least space between a macro and the core's west or east edge
 GAP_LEAST     = 45.0    # least space between two macros in a row
+GAP_WEIGHTS   = (1.0, 1.0, 1.1, 1.65)   # share of the spare width per gap, west to east
 GCELL         = 6.9     # global routing cell, 15 met2 tracks, from the die origin
 GCELL_OVERLAP = 0.8     # how far a macro's channel face reaches into a routing cell
 CHANNEL       = 200.0   # read capture channel between the macro rows
@@ -192,27 +193,37 @@ def plan(db, block):
     # Columns, west to east
     # The edge strips keep their least width and the gaps take the rest,
     # because the gaps carry the signals between the south band and the
-    # channel. The router counts a routing cell that a macro covers in part
-    # as blocked, so the pins on that face have little room to leave it. Each
-    # macro's west and east edges therefore share what its width leaves over
-    # whole routing cells.
+    # channel. The gaps share it by the nets that cross row A through them
+    # in run p11 (76, 87, 98 and 185 from west to east, record 016), most of
+    # them between the lock ways and the lock stages in the south band. The
+    # router counts a routing cell that a macro covers in part as blocked,
+    # so the pins on that face have little room to leave it. Each macro's
+    # west and east edges therefore share what its width leaves over whole
+    # routing cells.
     widths = [max(size[a][0], size[b][0]) for a, b in zip(ROW_A, ROW_B)]
+    if len(GAP_WEIGHTS) != len(widths) - 1:
+        fail(f"{len(GAP_WEIGHTS)} gap weights for {len(widths) - 1} gaps")
     spare = (core_x1 - core_x0) - sum(widths)
     edge = EDGE_KEEPOUT + site_width
-    gap = (spare - 2 * edge - GCELL) / (len(widths) - 1)
-    gap = math.floor((widths[0] + gap) / GCELL) * GCELL - widths[0]
-    if gap < GAP_LEAST:
-        fail(f"the core is {core_x1 - core_x0:.1f} um wide, too narrow for the macro rows "
-             f"(gap {gap:.1f} um, edge {edge:.1f} um)")
     column_x = []
-    x = core_x0 + edge
-    for column_width in widths:
+    for column, column_width in enumerate(widths):
         leftover = round(column_width % GCELL, 3) % GCELL
         overlap = max(GCELL_OVERLAP / 2, leftover / 2)
+        if column == 0:
+            x = core_x0 + edge
+            gap_total = spare - 2 * edge - GCELL
+            gaps = [gap_total * weight / sum(GAP_WEIGHTS) for weight in GAP_WEIGHTS]
+            if min(gaps) < GAP_LEAST:
+                fail(f"the core is {core_x1 - core_x0:.1f} um wide, too narrow for the macro rows "
+                     f"(gap {min(gaps):.1f} um, edge {edge:.1f} um)")
+        else:
+            x = column_x[0] + sum(widths[:column]) + sum(gaps[:column])
         column_x.append(near_gcell(x, GCELL - overlap, site_width, core_x0, up=True))
-        x = column_x[-1] + column_width + gap
+        if column == 0:
+            gaps = [gap - (column_x[0] - x) / len(gaps) for gap in gaps]
     if column_x[-1] + widths[-1] > core_x1 - EDGE_KEEPOUT:
         fail("the macro rows run into the east edge strip")
+    gaps = [round(column_x[k + 1] - column_x[k] - widths[k], 2) for k in range(len(gaps))]
 
     # Rows, south to north
     row_a_height = max(size[key][1] for key in ROW_A)
@@ -296,7 +307,7 @@ def plan(db, block):
         "macro_area_um2": round(macro_area, 1),
         "estimated_utilisation": round((cell_area + macro_area + tap_share * (
             (core_x1 - core_x0) * (core_y1 - core_y0) - macro_area)) / ((core_x1 - core_x0) * (core_y1 - core_y0)), 4),
-        "gap_um": round(gap, 2), "edge_um": round(edge, 2),
+        "gaps_um": gaps, "edge_um": round(edge, 2),
         "channel": [channel_y0, channel_y1],
         "macros": macros, "blockages": blockages, "pins": pins, "pin_pitch_um": round(pitch, 3),
     }
@@ -356,7 +367,7 @@ def main():
     print(f"floorplan: die {die[2]:.1f} x {die[3]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
     print(f"floorplan: cells {result['cell_area_um2']:.0f} um2, macros {result['macro_area_um2']:.0f} um2, "
           f"estimated utilisation {100 * result['estimated_utilisation']:.1f}%")
-    print(f"floorplan: macro gap {result['gap_um']} um, edge {result['edge_um']} um, "
+    print(f"floorplan: macro gaps {', '.join(str(g) for g in result['gaps_um'])} um, edge {result['edge_um']} um, "
           f"channel {result['channel'][0]:.1f} to {result['channel'][1]:.1f} um")
     for macro in result["macros"]:
         print(f"floorplan: {macro['role']:6s} {macro['index']}  row {macro['row']}  {macro['orient']:2s}  "
