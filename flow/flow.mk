@@ -89,6 +89,16 @@ cts: place
 
 global-route: cts
 	$(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(MAKE) -f $(FLOW_MK) $(FLOW_RESULTS)/5_1_grt.repaired
+
+# ORFS's run target hides the script's exit status, so the script leaves a
+# file at its end and the rule looks for it.
+$(FLOW_RESULTS)/5_1_grt.repaired: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $@.tmp
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null
+	test -f $@.tmp || (tail -20 $(FLOW_LOGS)/5_1_grt_repair.log; echo "grt_repair.tcl did not finish"; exit 1)
+	grep "^stage_margin" $(FLOW_LOGS)/5_1_grt_repair.log || true
+	mv $@.tmp $@
 
 route: global-route
 	$(FLOW_ORFS) route

@@ -1,0 +1,38 @@
+# ============================================================================
+# grt_repair.tcl    setup after the antenna diodes, and the route margin
+# ============================================================================
+#
+# Run by flow/flow.mk through ORFS's run target once the global route is
+# written. It rewrites 5_1_grt.odb and leaves 5_1_grt.repaired.tmp behind,
+# which tells flow.mk that it ended.
+
+# The diodes cost setup on long nets that took many of them (-0.194 ns at
+# the end of repair to -1.142 ns in run p12, record 016). The repair runs in
+# a session of its own, because in the global-route session repair_timing
+# stops after repair_antennas with EST-0104 (inconsistent parasitics state),
+# also after an incremental route and a new estimate.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/grt_pre.tcl
+
+# Setup
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Antennas of the nets that the repair changed
+repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion -diode_only
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+
+# Margin
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/stage_margin.tcl
+check_stage_margin grt
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+close [open $::env(RESULTS_DIR)/5_1_grt.repaired.tmp w]
