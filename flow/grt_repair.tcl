@@ -1,13 +1,13 @@
 # ============================================================================
-# grt_repair.tcl    setup after the antenna diodes, and the route margin
+# grt_repair.tcl    repair after the antenna diodes, and the route margin
 # ============================================================================
 #
 # Run by flow/flow.mk through ORFS's run target once the global route is
 # written. It rewrites 5_1_grt.odb and leaves 5_1_grt.repaired.tmp behind,
 # which tells flow.mk that it ended.
 
-# The diodes cost setup on long nets that took many of them (-0.194 ns at
-# the end of repair to -1.142 ns in run p12, record 016). The repair runs in
+# The diodes load long nets that took many of them, up to 2.1 ns of slew
+# and -0.194 ns at the end of repair to -1.142 ns in run p12 (record 016). The repair runs in
 # a session of its own, because in the global-route session repair_timing
 # stops after repair_antennas with EST-0104 (inconsistent parasitics state),
 # also after an incremental route and a new estimate.
@@ -16,6 +16,13 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
+
+# Slew and capacitance
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Setup
 estimate_parasitics -global_routing
