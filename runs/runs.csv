@@ -55,3 +55,19 @@ p8_h3,0c8276c,ECO round without repair (sign-off of routing DRC antenna and timi
 p8_ant2,7c1cab1,ECO round without repair and one antenna round (stopped),,,,,83266,,,015
 p8_ant3,1d85773 and trial,ECO antenna round with cells locked (stopped on DPL-0033),,,,,,,,015
 p8_ant4,1d85773,ECO antenna round with cells locked (stopped; same markers as p8_ant2),,,,,19173 (30% of pass 0),,,015
+p11,7487d52,place (clean clone; measurement switch),-0.049,,,,,45407,,016
+p11,7487d52,cts,-0.050,,,,,50797,,016
+p11,7487d52,global route (repaired; stopped),-1.033,,0.022,2900,,52591,,016
+t7,7d86b18 on p11,global route with diodes (scratch session),,,,,,64314,,016
+t7,7d86b18 on p11,detailed route (stopped after pass 0),,,,,146244,,,016
+t8a,scratch on p11,global route (clock nets met2 to met4; no repair; stopped at round 27),,,,3459 (round 25),,,,016
+t8b,eb4af2f,place,0.201,,,,,45431,,016
+t8b,eb4af2f,cts,-0.041,,,,,,,016
+t8b,eb4af2f,global route (30 rounds; no repair; scratch session),,,,1864,,,,016
+t8c,eb4af2f,global route (15 rounds; no repair; scratch session),,,,1060,,,,016
+p12,eb4af2f from t8b,global route (repaired; with diodes),-1.142,,0.086,1207,,63404,,016
+p12,eb4af2f from t8b,detailed route (stopped in pass 1),,,,,83472 (pass 0),,,016
+t10e,scratch on t8b,global route (adjustments 0.45 0.35 0.2 0.15; stopped at round 10),,,,22957 (round 10),,,,016
+p13,1c624ff from t8b,global route (stopped by EST-0104 in the repair after the diodes),,,,1207,,,,016
+p13,d095b1c from t8b,global route (repaired after the diodes in a session of its own),-0.285,,0.086,1207,,63850,,016
+p14,2345644 and d095b1c,global route (clean clone; measurement switch; stopped in detailed routing),-0.285,,,1207,,,,016

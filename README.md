@@ -21,46 +21,53 @@ The block is **not signed off**. The RTL is frozen (section below), and
 three units changed since for setup paths that the sign-off of p8 named
 (record 015). The sign-off figures below come from runs p8 and p8_fix
 (record 014), made on the RTL and flow before those changes with the flow
-of commits acc53f2 and 70daeb9. Stage figures of the changed design come
-from run p10 (commit e66252e) and the trials of record 015.
+of commits acc53f2 and 70daeb9. No route of the changed design has
+finished yet. Stage figures of the changed design come from runs p11, p12
+and p13 (record 016).
 
-`make signoff` ran from a clean checkout of commit 6a069ea (run ms1) and
-stopped at the placement margin after 6 minutes, as the flow must when a
-margin is missed: -0.557 ns against 0.253 ns. The paths behind that figure
-were logic depth in `child_issue`, `stripe_lock` and `splitter`, the same
-that failed the sign-off of p8. The head set of the issue buffer now has a
-register of its own, a waiter's RAID-5 sizes are stored in its wait-list
-entry, and the splitter holds each strip's column step in flops. The flow
-now repairs every endpoint at placement up to the placement margin, keeps
-registers off the clock gates' own tree, and puts each input buffer on its
-pin. No cycle at the ports changed, and the bench, coverage and mutant
-checks pass as before.
+Run p11, `STAGE_MARGIN_MEASURE=1 make signoff` on a clean clone of commit
+7487d52, reached the tree in 17 minutes and read -0.049 ns after
+placement and -0.050 ns after the tree. Its global route overflowed by
+2,900 cells, most of them over parent bank 3 and lock way 0, where no
+signal can route, and the stage ended at -1.033 ns after 73 minutes. The
+router was least congested near its 15th round and ran nets over the
+macros from round 21 on, and the gap between parent bank 3 and lock way 0
+carried 185 of the nets that cross row A, twice as many as any other gap.
 
-With those changes the design reads +0.203 ns after placement and
--0.239 ns after the tree, where the worst path is a recovery check of the
-core reset (run p10), against -0.554 ns and -0.403 ns for the design of
-p8. Global routing of p10 then overflowed (3,007 cells, 116 nets over lock
-way 0 and parent bank 3), and its repair ended at -1.990 ns, against
--1.289 ns in p7. The router's overflow swings from round to round (1,128
-at round 15 and 4,220 at round 25 in p10; 422 at the end in p9), so the
-crossings over the macros are the next work (record 015). Run p9, the
-same build on the RTL before the last changes, was stopped in global
-routing, where its repair stood at -1.526 ns on a clock-gate enable
-reached from `cmd0_ready`.
+The flow changed in three ways (record 016). The gaps of the macro rows
+now share the spare width by those crossings (65.3, 65.3, 72.2 and
+108.1 um, commit eb4af2f) and the global route ends after 15 rounds. On
+the same netlist (runs t8b and p12) the overflow fell to 1,207 cells,
+the global-route stage took 20 minutes, and its repair ended at
+-0.194 ns, against -1.047 ns in p11. Antennas are repaired on the global
+routes with diodes, so the one detailed route takes them in (commit
+7d86b18): 6 of 1,433 nets remained over the ratio on p11's route. The
+diodes cost setup on long two-pin nets (-1.142 ns in p12), so setup is
+repaired again after them, with slew and capacitance, in a session of
+its own (commits 2345644 and d095b1c). Through that flow the global-route
+exit reads -0.285 ns against its margin of -0.482 ns, with 6 nets over
+the antenna ratio (run p13). Run p14, `STAGE_MARGIN_MEASURE=1 make
+signoff` on a clean clone, repeated p13 figure for figure into detailed
+routing, where it was stopped to leave the machine to p13. The worst path
+at that exit is a flow artifact: it ends on a diode behind the test-mode
+reset bypass, which sign-off's functional mode holds off.
 
-Run p8 is the first clean route of the full design: the global route of
-p7 (record 013) taken through detailed routing to no router marker in
-46 iterations (3 h 07 min at 8 threads), with fill and GDS. Its complete
-`signoff run` passes routing, DRC and LVS, and hold in both modes at every
-corner. Setup misses by 0.807 ns at ss_100C_1v60 on 103 endpoints. Run
-p8_fix, the ECO stage without timing repair on p8, renamed the 134 nets
-that carried their cell's name, and its complete `signoff run` passes
-equivalence, structure, crossings, the gate-level bench, power, IR,
-parasitics and LVS, but brought 1,688 met3 minimum-area markers, which
-the ECO stage no longer makes (run p8_h3, record 015). Both runs
-miss setup (-0.697 ns in p8_fix), antennas (1,239 nets), slew and
-capacitance (575 and 87 pins at ss), and the port register skew and clock
-pin slew of the tree (`signoff/pending`).
+The detailed route is the longest step: the first pass of p12 ended at
+83,472 markers (146,244 on the old gaps with diodes, run t7), and p8 took
+3 h 07 min at 8 threads to reach none. The next work is a `make signoff`
+from a clean checkout of this flow, started at the beginning of a
+session.
+
+Run p8 is the last clean route: the global route of p7 (record 013) taken
+through detailed routing to no router marker in 46 iterations, with fill
+and GDS. Its complete `signoff run` passes routing, DRC and LVS, and hold
+in both modes at every corner. Setup misses by 0.807 ns at ss_100C_1v60
+on 103 endpoints. Run p8_fix, the ECO stage without timing repair on p8,
+passes equivalence, structure, crossings, the gate-level bench, power,
+IR, parasitics and LVS. Both runs miss setup (-0.697 ns in p8_fix),
+antennas (1,239 nets), slew and capacitance (575 and 87 pins at ss), and
+the port register skew and clock pin slew of the tree
+(`signoff/pending`).
 
 ### RTL freeze
 
@@ -103,7 +110,7 @@ and p8_fix (record 014), stage figures from the runs named.
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` of p8_fix; on p8 the netlist could not be read (134 nets named like their cells) | `signoff run`, record 014 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | p8: -0.807 ns extracted (103 endpoints, -30.15 ns). p8_fix: -0.697 ns (103 endpoints, -27.37 ns). Stage exits of p8: -0.554 ns after placement (p3), -0.403 ns after the tree and -1.289 ns after global routing (p7). Changed RTL and flow, not yet signed off: +0.203 ns after placement, -0.239 ns after the tree, -1.990 ns after global routing (p10) | records 013 to 015 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | p8: -0.807 ns extracted (103 endpoints, -30.15 ns). p8_fix: -0.697 ns (103 endpoints, -27.37 ns). Stage exits of p8: -0.554 ns after placement (p3), -0.403 ns after the tree and -1.289 ns after global routing (p7). Changed RTL and flow, not yet signed off: -0.049 ns after placement, -0.050 ns after the tree, -1.033 ns after global routing (p11); with the gap shares +0.201 ns, -0.041 ns and -0.194 ns at the end of the global-route repair (p12) | records 013 to 016 |
 | Hold 50 ps, fast corner too | met | p8 and p8_fix: met in both modes at every corner | record 014 |
 | Slew, capacitance, fanout | Liberty and SDC | p8_fix: 575 slew and 87 capacitance pins over at ss, no repair after routing | record 014 |
 | Clock tree | port registers within 0.5 ns of the mean | p8: 7 of 657 over, worst 2.16 ns at ss. p8_fix: 102 of 657 over, worst 1.98 ns | record 014 |
@@ -113,7 +120,7 @@ and p8_fix (record 014), stage figures from the runs named.
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
 | Signals met1 to met4, grid met4 and met5 | as specified | pass | records 010 and 014 |
 | Router markers | none | p8: none after 46 iterations. p8_fix: 1. p8_h3: none | records 014 and 015 |
-| Placed cells | about 35,000 | 50,180 besides taps and fill after routing (p8), and 10 macros | `signoff/pending` |
+| Placed cells | about 35,000 | 50,180 besides taps and fill after routing (p8), and 10 macros. 45,407 after placement and 50,797 after the tree (p11); 63,404 with 12,294 antenna diodes after global routing (p12) | `signoff/pending` |
 | Power (workload, tt) | reported | 142.33 mW, an estimate with 5 mW per SRAM | `signoff run`, power, p8_fix |
 | Static IR drop | 3% per rail | 0.44% (VDD, 7.87 mV worst), fed at the met5 strap ends | `signoff run`, ir, p8_fix |
 | Correlation, 500 worst paths and long nets | 5%, 8% | p8: +10.39% (fails), +3.12% (passes) with the fitted RC table | `make correlation`, record 014 |
@@ -121,51 +128,38 @@ and p8_fix (record 014), stage figures from the runs named.
 | Stage margins from measured degradation | set and enforced | 0.253, 0.404 and -0.482 ns for place, cts and grt (run p8) | `flow/stage_margins.csv` |
 | Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` of p8_fix and fails on both broken copies | `make scan-shift scan-shift-test` |
 | No unknown control output after reset (Icarus) | pass | pass on the RTL (record 010) and on `6_final.odb` of p8_fix; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
-| Antennas | clean | p8 and p8_fix: 1,239 nets, not repaired | `signoff/pending` |
+| Antennas | clean | p8 and p8_fix: 1,239 nets, not repaired. Repaired on the global routes since commit 7d86b18: 6 of 1,433 nets left on the global route of p11 (t7), no detailed route yet | `signoff/pending`, record 016 |
 | LVS | clean | pass on p8 and on p8_fix | `signoff run`, record 014 |
 | DRC | clean | p8: pass. p8_fix: m3.6 minimum area 1,688, m1.1 2, m1.2 1, from the ECO stage's extraction. p8_h3 (ECO round with the fixed stage): pass | `signoff run`, records 014 and 015 |
 
 ## Open items
 
-- Setup at ss: -0.807 ns in p8. The paths behind it are changed in the
-  RTL and the flow (record 015), and the changed design has not yet been
-  signed off. It reads +0.203 ns after placement, -0.239 ns after the tree
-  and -1.990 ns after global routing (run p10). The tree builder still pads
-  the ungated registers' tree with ten delay buffers, so paths from it into
-  the gated subtrees share only the root buffer (record 014).
-- Global-route overflow between the south band and the middle channel in
-  the east: in p10, 116 nets crossed lock way 0 and parent bank 3, where no
-  signal can route, and the child-port region at x 1,600 to 1,800 um
-  overflowed. The wait list (about 4,200 cells) is placed in the south
-  band while the lock stages that it serves sit in the middle channel.
-- The ECO stage's repaired round has not yet routed clean. Its stall at
-  3,159 markers in p8_eco came from an aborted first pass, and the
-  minimum-area markers of p8_fix from an extraction before the database
-  was written; both are fixed (record 015). The round without repair now
-  routes clean in 28 minutes (p8_h3), and a repaired round was still
-  falling at 416 markers when it was stopped.
-- Antennas (1,239 nets): the detailed route ends at its first clean pass
-  (commit acc53f2), and the ECO stage repairs them. Its first antenna round
-  on p8 inserted 4,162 diodes and restarted the route from 83,266 markers
-  (run p8_ant2). Locking the placed cells while the diodes went in changed
-  nothing (p8_ant4), and the cause is not found (record 015). Jumpers at
-  global routing took 1,348 violations to 828 in trial r1 and are out of
-  the flow with the register groups.
+- No route of the changed design has finished. Its setup reads -0.194 ns
+  at the end of the global-route repair (p12) and is not signed off. The
+  tree builder still pads the ungated registers' tree with delay buffers,
+  and the core clock reaches the registers 4.9 to 6.6 ns after its root at
+  ss with placement parasitics (t8b), so paths from the ungated tree into
+  the gated subtrees lose up to 0.6 ns to skew (record 016).
+- Global-route overflow: 1,207 cells in p12, mostly horizontal in the
+  child-port column of the south band (x 1,500 to 1,750 um). The lock
+  stages and the wait list are placed in the south band, so the lock ways'
+  read and write data still cross row A. Raising the layer adjustments to
+  0.45, 0.35, 0.2 and 0.15 gave 22,957 cells at round 10 (trial t10e), so
+  they stay at 0.2, 0.2, 0.1 and 0.1.
+- Antennas: repaired on the global routes since commit 7d86b18, with
+  about 12,000 diodes, and judged there only. Jumpers stop the router's
+  reroute with GRT-0183 on this block. Nets that the detailed route leaves
+  over the ratio go to the ECO stage, whose antenna round restarted the
+  route in p8_ant2 for a cause not found (record 015).
+- The ECO stage's repaired round has not yet routed clean: a repaired
+  round on p8 was still falling at 416 markers when it was stopped
+  (p8_h1). The round without repair routes clean in 28 minutes (p8_h3).
 - Slew and capacitance after routing, port register skew and clock pin
   slew at the typical corner (`signoff/pending`).
 - Path delay correlation +10.39% against 5%. Net capacitance passes.
-- With the stage margins measured on p8, the flow stops at placement. It
-  did so from a clean checkout (run ms1, -0.557 ns against 0.253 ns), and
-  the changed design still misses that margin by 0.05 ns (trial t5).
-  Measurement runs set `STAGE_MARGIN_MEASURE=1`, which reports a miss and
-  goes on; the margins are to be measured again on the changed design.
-- `make signoff` has not reached GDS from a clean checkout. Run ms1 stopped
-  at the placement margin, run p9 (with the measurement switch) was stopped
-  in global routing, and run p10 (with the switch, commit e66252e) was in
-  detailed routing when the session's work was committed: 956 markers
-  after 15 passes, against 428 for p8 at that pass, 2 h 50 min after its
-  start. In p10 synthesis to the end of global routing took 1 h 20 min at 8
-  threads. The route, sign-off and stage margins of p10 are the next work.
+- The stage margins are those measured on p8. The flow stops at a missed
+  margin unless `STAGE_MARGIN_MEASURE=1` is set; the margins are to be
+  measured again on a routed run of the changed design.
 - runs/signoff.csv is not recorded, since no route yet passes routing,
   DRC and LVS with a netlist that the sign-off can read.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
