@@ -226,6 +226,30 @@ its hold repair add 0.44 m and most of the overflow. Padding the
 ``child_issue`` cells by two sites in global placement changed nothing
 at that stage (b1: 4.71 m, no overflow).
 
+Trial t13 stitched the chains by location alone (rows of 20 um in each
+chain's slice, with no grouping by clock net) and took the design through
+the tree and the global route of the flow of d095b1c. It roughly halved
+the overflow, but the shift paths between flops of different gated
+subtrees doubled the hold cells, and the global-route hold repair ran for
+over 1,200 iterations, as in p11:
+
+===============================  ================  ================
+Figure                           t8b, p13          t13
+===============================  ================  ================
+Setup after placement            +0.201 ns         +0.101 ns
+Setup after the tree             -0.041 ns         -0.049 ns
+Hold cells after the tree        1,632             3,776
+Cells after the tree             50,372            52,633
+Wire after the tree (t8c, t13)   6.16 m            5.85 m
+Overflow after the tree          1,060             526
+Overflow in the flow's route     1,207             355
+Setup at the end of repair       -0.194 ns         -0.397 ns
+===============================  ================  ================
+
+The stitching by clock net stays in the flow. A chain order that keeps
+neighbours on one clock net only where they lie close is the next step
+for the wire.
+
 Detailed routes
 ---------------
 

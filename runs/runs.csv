@@ -71,3 +71,6 @@ t10e,scratch on t8b,global route (adjustments 0.45 0.35 0.2 0.15; stopped at rou
 p13,1c624ff from t8b,global route (stopped by EST-0104 in the repair after the diodes),,,,1207,,,,016
 p13,d095b1c from t8b,global route (repaired after the diodes in a session of its own),-0.285,,0.086,1207,,63850,,016
 p14,2345644 and d095b1c,global route (clean clone; measurement switch; stopped in detailed routing),-0.285,,,1207,,,,016
+t13,d095b1c and trial,place (scan chains by location alone; not kept),0.101,,,,,,,016
+t13,d095b1c and trial,cts,-0.049,,,526 (scratch route),,52633,,016
+t13,d095b1c and trial,global route (repair ended at -0.397 ns; hold repair over 1200 iterations),,,,355,,,,016

@@ -145,7 +145,10 @@ and p8_fix (record 014), stage figures from the runs named.
   stages and the wait list are placed in the south band, so the lock ways'
   read and write data still cross row A. Raising the layer adjustments to
   0.45, 0.35, 0.2 and 0.15 gave 22,957 cells at round 10 (trial t10e), so
-  they stay at 0.2, 0.2, 0.1 and 0.1.
+  they stay at 0.2, 0.2, 0.1 and 0.1. The scan chains add about a meter of
+  the 6.2 m of wire after the tree, 0.43 m of it from taking the flops of
+  one clock net together. Chains by location alone cut the overflow to 355
+  cells but doubled the hold cells (trial t13), so they were not kept.
 - Antennas: repaired on the global routes since commit 7d86b18, with
   about 12,000 diodes, and judged there only. Jumpers stop the router's
   reroute with GRT-0183 on this block. Nets that the detailed route leaves
