@@ -259,12 +259,26 @@ its second pass, since the old gaps were replaced, and its threads were
 given to p13 and p12.
 
 Run p12 was stopped in its second pass (60,682 markers at 90% of it),
-since p13 superseded it. Run p13 routes at eight threads.
+since p13 superseded it. Run p13 routes at eight threads, about 10
+minutes a pass. Its markers after each pass, read when this record was
+written, fell no faster than those of p10 on the old gaps, whose global
+route had 3,007 cells of overflow and no diodes:
+
+=====  ======  ======  ======  ======  ======  =====  =====  =====  =====
+Run    0       1       2       3       4       5      6      7      8
+=====  ======  ======  ======  ======  ======  =====  =====  =====  =====
+p10    87,498  54,034  48,718  17,542  8,330   5,494  4,264  3,606  2,787
+p13    92,119  58,546  54,229  19,301  10,434  8,350  6,853  5,639  4,351
+=====  ======  ======  ======  ======  ======  =====  =====  =====  =====
+
+Run p8 needed 46 passes and 3 h 07 min to reach no marker (record 014), so
+p13 cannot end within the session that started it.
 
 What was not run
 ----------------
 
-No run of this record reached sign-off. The stage margins stay as
-measured on p8. Trials t8a to t8c and the repair after the diodes were
+No run of this record reached sign-off, and the detailed route of p13
+was still running when this record was committed. The stage margins stay
+as measured on p8. Trials t8a to t8c and the repair after the diodes were
 judged in scratch sessions at the slow corner only, with the flow's
 settings read from its scripts.

@@ -74,3 +74,4 @@ p14,2345644 and d095b1c,global route (clean clone; measurement switch; stopped i
 t13,d095b1c and trial,place (scan chains by location alone; not kept),0.101,,,,,,,016
 t13,d095b1c and trial,cts,-0.049,,,526 (scratch route),,52633,,016
 t13,d095b1c and trial,global route (repair ended at -0.397 ns; hold repair over 1200 iterations),,,,355,,,,016
+p13,d095b1c from t8b,detailed route (running at pass 9 when committed),,,,,4351 (pass 8),,,016
