@@ -271,8 +271,7 @@ p10    87,498  54,034  48,718  17,542  8,330   5,494  4,264  3,606  2,787
 p13    92,119  58,546  54,229  19,301  10,434  8,350  6,853  5,639  4,351
 =====  ======  ======  ======  ======  ======  =====  =====  =====  =====
 
-Run p8 needed 46 passes and 3 h 07 min to reach no marker (record 014), so
-p13 cannot end within the session that started it.
+Run p8 needed 46 passes and 3 h 07 min to reach no marker (record 014).
 
 What was not run
 ----------------

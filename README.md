@@ -54,9 +54,9 @@ reset bypass, which sign-off's functional mode holds off.
 
 The detailed route is the longest step: the first pass of p12 ended at
 83,472 markers (146,244 on the old gaps with diodes, run t7), and p8 took
-3 h 07 min at 8 threads to reach none. The next work is a `make signoff`
-from a clean checkout of this flow, started at the beginning of a
-session.
+3 h 07 min at 8 threads to reach none. The next work is a complete
+`make signoff` from a clean checkout of this flow, which reaches detailed
+routing in about 40 minutes at 8 threads (p14).
 
 Run p8 is the last clean route: the global route of p7 (record 013) taken
 through detailed routing to no router marker in 46 iterations, with fill
