@@ -75,3 +75,12 @@ t13,d095b1c and trial,place (scan chains by location alone; not kept),0.101,,,,,
 t13,d095b1c and trial,cts,-0.049,,,526 (scratch route),,52633,,016
 t13,d095b1c and trial,global route (repair ended at -0.397 ns; hold repair over 1200 iterations),,,,355,,,,016
 p13,d095b1c from t8b,detailed route (running at pass 9 when committed),,,,,4351 (pass 8),,,016
+p15,c3694e7,place (clean clone; measurement switch),0.201,,,,,,,017
+p15,c3694e7,cts,-0.041,,,,,,,017
+p15,c3694e7,global route,-0.285,,,1207,,,,017
+p15,c3694e7,detailed route (stopped at pass 16),,,,,552 (pass 15),,,017
+p16,c3694e7 (global route of p15),detailed route capped at 9 passes and sign-off,-0.354,-2.432,0.048,,4090 (router) 754 (deck),51197,757160,017
+p8_r1,c3694e7 (ECO stage on p8),ECO round with repair (clean after 43 passes; stopped in the antenna round),-0.416 (estimate),,,,0,,,017
+k17,200a6d1 (branch clock-leaves; trial),cts,0.002,0,,,,,,017
+k17,200a6d1 (branch clock-leaves; trial),global route,-0.426,,,950,,,,017
+k17r,200a6d1 (global route of k17),detailed route capped at 4 passes and sign-off timing,-0.886,-7.563,-0.022,,17567 (router),,,017

@@ -9,162 +9,158 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block, so flat timing is the block's own.
 The specification is in `doc/`.
 
-<img src="runs/014-route-p8.png" width="450" alt="routed raid_engine, run p8">
+<img src="runs/017-route-p16.png" width="450" alt="routed raid_engine, run p16">
 
-The picture shows run p8 after detailed routing: macro rows in the middle
-(map and lock way 1 north, parent banks and lock way 0 south), the fabric
-logic along the south edge, and the child-port wiring in the south band.
+The picture shows run p16 after its capped detailed route: macro rows in
+the middle (map and lock way 1 north, parent banks and lock way 0 south),
+the fabric logic along the south edge, and the child-port wiring in the
+south band.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (section below), and
-three units changed since for setup paths that the sign-off of p8 named
-(record 015). The sign-off figures below come from runs p8 and p8_fix
-(record 014), made on the RTL and flow before those changes with the flow
-of commits acc53f2 and 70daeb9. No route of the changed design has
-finished yet. Stage figures of the changed design come from runs p11, p12
-and p13 (record 016).
+The block is **not signed off**. The figures below come from run p16
+(record 017), the design and flow of commit c3694e7, unless another run
+is named.
 
-Run p11, `STAGE_MARGIN_MEASURE=1 make signoff` on a clean clone of commit
-7487d52, reached the tree in 17 minutes and read -0.049 ns after
-placement and -0.050 ns after the tree. Its global route overflowed by
-2,900 cells, most of them over parent bank 3 and lock way 0, where no
-signal can route, and the stage ended at -1.033 ns after 73 minutes. The
-router was least congested near its 15th round and ran nets over the
-macros from round 21 on, and the gap between parent bank 3 and lock way 0
-carried 185 of the nets that cross row A, twice as many as any other gap.
+Run p15, `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on a fresh clone
+of c3694e7, read +0.201 ns after placement, -0.041 ns after the tree and
+-0.285 ns at the exit of global routing (overflow 1,207 cells), and
+reached detailed routing in 28 minutes. Its detailed route was at 552
+markers after 16 passes and 2 h 37 min, with passes of 8 to 17 minutes,
+and was stopped so that a sign-off could finish in the session. Run p16
+took p15's global-route database through a detailed route capped at 9
+passes (4,351 markers), fill, the final report and the GDS, and through a
+complete `signoff run`:
 
-The flow changed in three ways (record 016). The gaps of the macro rows
-now share the spare width by those crossings (65.3, 65.3, 72.2 and
-108.1 um, commit eb4af2f) and the global route ends after 15 rounds. On
-the same netlist (runs t8b and p12) the overflow fell to 1,207 cells,
-the global-route stage took 20 minutes, and its repair ended at
--0.194 ns, against -1.047 ns in p11. Antennas are repaired on the global
-routes with diodes, so the one detailed route takes them in (commit
-7d86b18): 6 of 1,433 nets remained over the ratio on p11's route. The
-diodes cost setup on long two-pin nets (-1.142 ns in p12), so setup is
-repaired again after them, with slew and capacitance, in a session of
-its own (commits 2345644 and d095b1c). Through that flow the global-route
-exit reads -0.285 ns against its margin of -0.482 ns, with 6 nets over
-the antenna ratio (run p13). Run p14, `STAGE_MARGIN_MEASURE=1 make
-signoff` on a clean clone, repeated p13 figure for figure into detailed
-routing, where it was stopped to leave the machine to p13. The worst path
-at that exit is a flow artifact: it ends on a diode behind the test-mode
-reset bypass, which sign-off's functional mode holds off.
+    SIGNOFF FAIL raid_engine (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
-The detailed route is the longest step: the first pass of p12 ended at
-83,472 markers (146,244 on the old gaps with diodes, run t7), and p8 took
-3 h 07 min at 8 threads to reach none. The next work is a complete
-`make signoff` from a clean checkout of this flow, which reaches detailed
-routing in about 40 minutes at 8 threads (p14).
+Equivalence, the RTL and gate-level benches, coverage, mutants, crossings,
+structure, placement, grid, macros, parasitics, corners, power, IR drop
+and the SDC checks pass. Setup misses by 0.354 ns at ss_100C_1v60 on 16
+endpoints, from the child-issue head registers to the child-port output
+registers, and hold is met at every corner. The clock pin slew at the
+typical corner (643.66 ps on 550 pins), slew and capacitance after
+routing, 296 antenna nets, and the routing, DRC and LVS faults of the
+unfinished route are open (`signoff/pending`). Of the 4,090 router
+violations, 3,971 lie in the child-port column of the south band. The
+scan shift, four-state and correlation checks ran on p16's database; the
+path correlation misses (+11.57% against 5%). The stage margins were
+measured again on p16 (`flow/stage_margins.csv`).
 
-Run p8 is the last clean route: the global route of p7 (record 013) taken
-through detailed routing to no router marker in 46 iterations, with fill
-and GDS. Its complete `signoff run` passes routing, DRC and LVS, and hold
-in both modes at every corner. Setup misses by 0.807 ns at ss_100C_1v60
-on 103 endpoints. Run p8_fix, the ECO stage without timing repair on p8,
-passes equivalence, structure, crossings, the gate-level bench, power,
-IR, parasitics and LVS. Both runs miss setup (-0.697 ns in p8_fix),
-antennas (1,239 nets), slew and capacitance (575 and 87 pins at ss), and
-the port register skew and clock pin slew of the tree
-(`signoff/pending`).
+A clock tree change on the branch `clock-leaves` (trial k17, record 017)
+brings the clock pin slew to 130.49 ps at sign-off, but on a route of
+4 passes it missed the port register budget (0.712 ns), hold (-0.022 ns
+at ff on SRAM data pins) and setup (-0.886 ns), so it is not merged.
+
+Run p8 (record 014) is the last clean route, of the design before the
+setup changes of record 015: no router marker after 46 passes, and
+routing, DRC and LVS passing at sign-off.
 
 ### RTL freeze
 
 The RTL is frozen at commit d220da9, the RTL of runs r3, p3, p7 and p8. From
 here an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The table gives the design's size at freeze. Commits
-741d4cc, 6a29cea, baef04b, 39b85df and 67e9c65 changed `child_issue`,
-`wait_list`, `stripe_lock` and `splitter` after it, each for a setup path
-of run p8 or of a later trial (record 015); the synthesised count is then
-42,117 cells and the placed count 45,314 (run p9).
+named in its commit. Commits 741d4cc, 6a29cea, baef04b, 39b85df and
+67e9c65 changed `child_issue`, `wait_list`, `stripe_lock` and `splitter`
+after it, each for a setup path of run p8 or of a later trial (record
+015). The table gives the design's size at freeze and in runs p15 and p16
+(commit c3694e7), whose floorplan was sized from the larger synthesised
+area.
 
-| Figure | Value | Source |
+| Figure | At freeze (d220da9) | Now (c3694e7) |
 |---|---|---|
-| `WAIT_ENTRIES` | 8 | `rtl/raid_engine.sv` |
-| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers) | `signoff run`, size, run r3 v3 |
-| Placed cells after placement | 43,259 | run p3, `3_place.odb` |
-| Placed cells after the tree | 48,691 | run p7, `4_cts.odb` |
-| Placed cells after global routing | 51,943 | run p3, `5_1_grt.odb` |
-| Placed cells after routing | 50,180 besides taps and fill | run p8, `6_final.odb` |
-| Die | 2,985.0 x 1,990.0 um (3:2) | `flow/floorplan.py` |
-| Core | 2,964.7 x 1,966.56 um | `flow/floorplan.py` |
-| Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | `flow/floorplan.py` |
-| Macros | 10 (2.09 mm2) | `flow/floorplan.py` |
+| `WAIT_ENTRIES` | 8 | 8 |
+| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 42,197 (38,891 logic cells, 13,338 registers), p16 |
+| Placed cells after placement | 43,259 (p3) | 45,431 (p15) |
+| Placed cells after the tree | 48,691 (p7) | 50,372 (p15) |
+| Placed cells after global routing | 51,943 (p3) | 51,197 and 12,653 antenna diodes (p15) |
+| Placed cells after routing | 50,180 besides taps and fill (p8) | 51,197 besides taps, fill and diodes (p16) |
+| Die | 2,985.0 x 1,990.0 um (3:2) | 3,006.0 x 2,004.0 um (3:2) |
+| Core | 2,964.7 x 1,966.56 um | 2,985.9 x 1,982.9 um |
+| Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | 46.0% |
+| Macros | 10 (2.09 mm2) | 10 (2.09 mm2) |
+
+Die, core and utilisation come from `flow/floorplan.py` and the placed
+counts from the databases of the runs named.
 
 ### Targets
 
-The table gives each target of the requirements against its measured result.
-Bench figures come from commit f562db3. Sign-off figures come from runs p8
-and p8_fix (record 014), stage figures from the runs named.
+The table gives each target of the requirements against its measured
+result. Sign-off figures come from run p16 (record 017, commit c3694e7,
+detailed route capped at 9 passes), stage figures from the runs named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function, ten self-checking bench runs | BENCH PASS | pass | `signoff run`, bench |
+| Function, ten self-checking bench runs | BENCH PASS | pass (RTL and gate level) | `signoff run`, bench and gatesim, p16 |
 | Requests per 100 cycles | at least 100 | 100 | bench, `+test=rate` |
 | Burst children per 100 cycles | at least 400 | 400 | bench, `+test=rate` |
 | Sustained children per 100 cycles | at least 200 | 200 | bench, `+test=workload` |
 | RAID-5 sustained children per 100 cycles | at least 200 | 200 | bench, `+test=raid5` |
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
-| Mutants | signoff's bar | pass, three survivors | `signoff run`, mutants |
-| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage |
+| Mutants | signoff's bar | pass (96.7%, control 90%) | `signoff run`, mutants, p16 |
+| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage, p16 |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on `6_final.odb` of p8_fix; on p8 the netlist could not be read (134 nets named like their cells) | `signoff run`, record 014 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | p8: -0.807 ns extracted (103 endpoints, -30.15 ns). p8_fix: -0.697 ns (103 endpoints, -27.37 ns). Stage exits of p8: -0.554 ns after placement (p3), -0.403 ns after the tree and -1.289 ns after global routing (p7). Changed RTL and flow, not yet signed off: -0.049 ns after placement, -0.050 ns after the tree, -1.033 ns after global routing (p11); with the gap shares +0.201 ns, -0.041 ns and -0.194 ns at the end of the global-route repair (p12) | records 013 to 016 |
-| Hold 50 ps, fast corner too | met | p8 and p8_fix: met in both modes at every corner | record 014 |
-| Slew, capacitance, fanout | Liberty and SDC | p8_fix: 575 slew and 87 capacitance pins over at ss, no repair after routing | record 014 |
-| Clock tree | port registers within 0.5 ns of the mean | p8: 7 of 657 over, worst 2.16 ns at ss. p8_fix: 102 of 657 over, worst 1.98 ns | record 014 |
-| Clock pin slew | 150 ps at tt | p8_fix: 436 of 12,344 pins over, worst 1.34 ns | record 014 |
-| Outline 3:2 | 3:2 | 2,985.0 x 1,990.0 um | `make check-floorplan` |
-| Starting utilisation | 46% | 46.08% | `make check-floorplan` |
+| Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p16 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.354 ns extracted (16 endpoints, -2.432 ns). Stage exits of p15: +0.201 ns after placement, -0.041 ns after the tree, -0.285 ns after global routing | `signoff run`, records 016 and 017 |
+| Hold 50 ps, fast corner too | met | met in both modes at every corner (+0.048 ns at ff) | `signoff run`, p16 |
+| Slew, capacitance, fanout | Liberty and SDC | 652 slew and 86 capacitance pins over at ss, no repair after routing | `signoff/pending` |
+| Port registers from the clock mean | 0.5 ns | 0.398 ns (pass) | `signoff run`, clocks, p16 |
+| Clock pin slew | 150 ps at tt | 643.66 ps, 550 of 13,338 pins over | `signoff/pending` |
+| Outline 3:2 | 3:2 | 3,006.0 x 2,004.0 um | `make check-floorplan` |
+| Starting utilisation | 46% | 46.0% | `flow/floorplan.py`, p15 |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass | records 010 and 014 |
-| Router markers | none | p8: none after 46 iterations. p8_fix: 1. p8_h3: none | records 014 and 015 |
-| Placed cells | about 35,000 | 50,180 besides taps and fill after routing (p8), and 10 macros. 45,407 after placement and 50,797 after the tree (p11); 63,404 with 12,294 antenna diodes after global routing (p12) | `signoff/pending` |
-| Power (workload, tt) | reported | 142.33 mW, an estimate with 5 mW per SRAM | `signoff run`, power, p8_fix |
-| Static IR drop | 3% per rail | 0.44% (VDD, 7.87 mV worst), fed at the met5 strap ends | `signoff run`, ir, p8_fix |
-| Correlation, 500 worst paths and long nets | 5%, 8% | p8: +10.39% (fails), +3.12% (passes) with the fitted RC table | `make correlation`, record 014 |
-| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`); the fit to p8 differs by under 3% per layer | `make rc-fit`, record 014 |
-| Stage margins from measured degradation | set and enforced | 0.253, 0.404 and -0.482 ns for place, cts and grt (run p8) | `flow/stage_margins.csv` |
-| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of `6_final.odb` of p8_fix and fails on both broken copies | `make scan-shift scan-shift-test` |
-| No unknown control output after reset (Icarus) | pass | pass on the RTL (record 010) and on `6_final.odb` of p8_fix; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
-| Antennas | clean | p8 and p8_fix: 1,239 nets, not repaired. Repaired on the global routes since commit 7d86b18: 6 of 1,433 nets left on the global route of p11 (t7), no detailed route yet | `signoff/pending`, record 016 |
-| LVS | clean | pass on p8 and on p8_fix | `signoff run`, record 014 |
-| DRC | clean | p8: pass. p8_fix: m3.6 minimum area 1,688, m1.1 2, m1.2 1, from the ECO stage's extraction. p8_h3 (ECO round with the fixed stage): pass | `signoff run`, records 014 and 015 |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass | `signoff run`, placement and grid, p16 |
+| Router markers, DRC, LVS | none | 4,090 router violations, 754 DRC markers, 94 LVS shorts from the capped route; p8 (record 014) routed clean | `signoff/pending` |
+| Antennas | clean | 296 nets | `signoff/pending` |
+| Placed cells | about 35,000 | 51,197 besides taps, fill and 12,653 antenna diodes, and 10 macros | `signoff/pending` |
+| Power (workload, tt) | reported | 144.87 mW, an estimate with the SRAMs' typical views (83.65 mW) | `signoff run`, power, p16 |
+| Static IR drop | 3% per rail | 0.42% (7.60 mV), fed at the met5 strap ends | `signoff run`, ir, p16 |
+| Correlation, 500 worst paths and long nets | 5%, 8% | +11.57% (fails; mean +4.54%), +4.08% (passes) | `make correlation`, p16 |
+| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`); the fit to p16 differs by at most 6.4% | `make rc-fit`, record 017 |
+| Stage margins from measured degradation | set and enforced | 0.555, 0.313 and -0.069 ns for place, cts and grt (run p16) | `flow/stage_margins.csv` |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of p16 and fails on both broken copies | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on the RTL and on p16's netlist; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
 ## Open items
 
-- No route of the changed design has finished. Its setup reads -0.194 ns
-  at the end of the global-route repair (p12) and is not signed off. The
-  tree builder still pads the ungated registers' tree with delay buffers,
-  and the core clock reaches the registers 4.9 to 6.6 ns after its root at
-  ss with placement parasitics (t8b), so paths from the ungated tree into
-  the gated subtrees lose up to 0.6 ns to skew (record 016).
-- Global-route overflow: 1,207 cells in p12, mostly horizontal in the
-  child-port column of the south band (x 1,500 to 1,750 um). The lock
-  stages and the wait list are placed in the south band, so the lock ways'
-  read and write data still cross row A. Raising the layer adjustments to
-  0.45, 0.35, 0.2 and 0.15 gave 22,957 cells at round 10 (trial t10e), so
-  they stay at 0.2, 0.2, 0.1 and 0.1. The scan chains add about a meter of
-  the 6.2 m of wire after the tree, 0.43 m of it from taking the flops of
-  one clock net together. Chains by location alone cut the overflow to 355
-  cells but doubled the hold cells (trial t13), so they were not kept.
-- Antennas: repaired on the global routes since commit 7d86b18, with
-  about 12,000 diodes, and judged there only. Jumpers stop the router's
-  reroute with GRT-0183 on this block. Nets that the detailed route leaves
-  over the ratio go to the ECO stage, whose antenna round restarted the
-  route in p8_ant2 for a cause not found (record 015).
-- The ECO stage's repaired round has not yet routed clean: a repaired
-  round on p8 was still falling at 416 markers when it was stopped
-  (p8_h1). The round without repair routes clean in 28 minutes (p8_h3).
-- Slew and capacitance after routing, port register skew and clock pin
-  slew at the typical corner (`signoff/pending`).
-- Path delay correlation +10.39% against 5%. Net capacitance passes.
-- The stage margins are those measured on p8. The flow stops at a missed
-  margin unless `STAGE_MARGIN_MEASURE=1` is set; the margins are to be
-  measured again on a routed run of the changed design.
-- runs/signoff.csv is not recorded, since no route yet passes routing,
-  DRC and LVS with a netlist that the sign-off can read.
+- No uncapped detailed route of the changed design has finished. The
+  route of p15 was at 552 markers after 16 passes (2 h 37 min), with
+  passes of 8 to 17 minutes in which a few workers ran long, and p8
+  needed 46 passes. A clean route takes over three hours at 8 threads,
+  so the next complete `make signoff` must start at the beginning of a
+  session.
+- Setup: -0.354 ns at sign-off on the paths from the child-issue head
+  registers to the child-port output registers (p16). The core clock
+  reaches the registers about 5.7 ns after its root at ss, with 1.50 ns
+  of skew.
+- Clock pin slew at the typical corner: 550 pins over 150 ps in p16. The
+  leaf split of the branch `clock-leaves` passes it (130.49 ps) but
+  misses the port budget, hold and setup on a 4-pass route (k17r, record
+  017), so it needs balancing to the registers' mean before it is merged.
+- Global-route overflow: 1,207 cells, mostly in the child-port column of
+  the south band (x 1,500 to 1,750 um), where 3,971 of p16's 4,090 router
+  violations lie. The lock stages and the wait list are placed in the
+  south band, so the lock ways' read and write data cross row A. Raising
+  the layer adjustments to 0.45, 0.35, 0.2 and 0.15 gave 22,957 cells at
+  round 10 (trial t10e). The scan chains add about a meter of the 6.2 m
+  of wire after the tree. Chains by location alone cut the overflow to
+  355 cells but doubled the hold cells (trial t13), so they were not kept.
+- Antennas: repaired on the global routes with about 12,700 diodes,
+  which left 6 nets over the ratio there, and 296 nets in p16 after the
+  capped route. Jumpers stop the router's reroute with GRT-0183. The ECO
+  stage's antenna round restarts the detailed route from over 70,000
+  markers (p8_ant2, p8_r1) for a cause not found.
+- The ECO stage with repair routed clean on p8 in 43 passes (p8_r1,
+  record 017) when its antenna round is left out (`ECO_ANTENNA_ROUNDS=0`).
+  It has not been run on a route of the changed design, and slew and
+  capacitance after routing stay open until it is.
+- Path delay correlation +11.57% against 5% (p16). Net capacitance
+  passes.
+- The flow stops at a missed stage margin unless `STAGE_MARGIN_MEASURE=1`
+  is set. The placement and tree exits of p15 miss the margins measured
+  on p16.
+- runs/signoff.csv is not recorded, since no route of the changed design
+  yet passes routing, DRC and LVS.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
   its least value of 8.
 - The Icarus check of the RTL runs on the RTL as elaborated by Yosys
