@@ -29,10 +29,11 @@ Pass   Markers   Minutes   Pass   Markers   Minutes
 7      5,639     4.7       15     552       8.7
 =====  ========  ========  =====  ========  ========
 
-Run p8 went from 550 markers at its 14th pass to none at its 46th in 88
-more minutes, with passes about two thirds as long as p15's. At that rate
-p15 would have reached finish and sign-off after the session's time, so
-it was stopped at its 16th pass, 2 h 37 min into detailed routing.
+Passes are counted from 0, as the router does. Run p8 went from 550
+markers at pass 13 to none at pass 46 in 88 more minutes, with passes
+about two thirds as long as p15's. At that rate p15 would have reached
+finish and sign-off after the session's time, so it was stopped in pass
+16, 2 h 40 min into detailed routing.
 
 Capped route (p16)
 ------------------

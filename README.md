@@ -26,7 +26,7 @@ Run p15, `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on a fresh clone
 of c3694e7, read +0.201 ns after placement, -0.041 ns after the tree and
 -0.285 ns at the exit of global routing (overflow 1,207 cells), and
 reached detailed routing in 28 minutes. Its detailed route was at 552
-markers after 16 passes and 2 h 37 min, with passes of 8 to 17 minutes,
+markers after 16 passes and 2 h 40 min, with passes of 8 to 17 minutes,
 and was stopped so that a sign-off could finish in the session. Run p16
 took p15's global-route database through a detailed route capped at 9
 passes (4,351 markers), fill, the final report and the GDS, and through a
@@ -124,9 +124,9 @@ detailed route capped at 9 passes), stage figures from the runs named.
 ## Open items
 
 - No uncapped detailed route of the changed design has finished. The
-  route of p15 was at 552 markers after 16 passes (2 h 37 min), with
+  route of p15 was at 552 markers after 16 passes (2 h 40 min), with
   passes of 8 to 17 minutes in which a few workers ran long, and p8
-  needed 46 passes. A clean route takes over three hours at 8 threads,
+  needed 47. A clean route takes over three hours at 8 threads,
   so the next complete `make signoff` must start at the beginning of a
   session.
 - Setup: -0.354 ns at sign-off on the paths from the child-issue head
