@@ -12,6 +12,13 @@ if {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne ""} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
+# Changed nets are timed on placement estimates until they are routed, so
+# setup is repaired with some margin.
+set setup_margin 0.10
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 set antenna_rounds 3
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
   set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
@@ -44,8 +51,25 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Sign-off extracts each corner with its own rules, and the finish stage
+# with one set of rules for all. On p16 the finish stage's parasitics read
+# -0.109 ns at the slow corner where sign-off read -0.354 ns, so a round
+# repairs against sign-off's parasitics when ECO_SPEF_DIR names them.
+set spef_dir ""
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  set spef_dir $::env(ECO_SPEF_DIR)
+}
+set corner_spef [dict create slow ss_100C_1v60.spef fast ff_n40C_1v95.spef]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_spef
+  if {$spef_dir eq ""} {
+    read_spef -corner $corner $source_spef
+    continue
+  }
+  set spef $spef_dir/[dict get $corner_spef $corner]
+  if {![file exists $spef]} {
+    error "eco: $spef not found"
+  }
+  read_spef -corner $corner $spef
 }
 
 # A net named like a cell cannot be written as Verilog, so it is renamed
@@ -198,7 +222,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # nets, repairs antennas and puts the fill back.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   repair_design -verbose
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
