@@ -36,11 +36,21 @@ early:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every check of the command, then the project's own scripts on the final
-# netlist. A failure of either is the next work.
+# The routed base is extracted by the command, the ECO stage repairs it on
+# those parasitics, and the repaired variant gets every check of the
+# command and the project's own scripts. A failure of either is the next
+# work. The antenna rounds of the ECO stage stay off until they no longer
+# restart the detailed route (record 017).
+SIGNOFF_VARIANT := base_eco
+SIGNOFF_RESULTS := build/flow/results/sky130hd/raid_engine/$(SIGNOFF_VARIANT)
+ECO_PARASITICS  := build/signoff/base_parasitics
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) checks || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
+	$(MAKE) -f flow/flow.mk eco-final FLOW_THREADS=$(THREADS) ECO_ANTENNA_ROUNDS=0 \
+	  ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS); status=$$?; \
+	  $(MAKE) checks NETLIST=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || status=1; exit $$status
 
 checks: scan-shift scan-shift-test xcheck-rtl xcheck-netlist xcheck-test correlation
 

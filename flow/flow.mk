@@ -131,7 +131,7 @@ ECO_SETUP_MARGIN      ?=
 # signed off (signoff run ... --out DIR writes them to DIR/parasitics).
 ECO_SPEF_DIR          ?=
 
-.PHONY: eco
+.PHONY: eco eco-final
 eco:
 	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb not found"; exit 1; }
 	@test -f $(ECO_SOURCE)/6_final.spef || { echo "eco: $(ECO_SOURCE)/6_final.spef not found, run do-finish on $(ECO_FROM) first"; exit 1; }
@@ -146,6 +146,12 @@ eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	  $(if $(HOLD_SLACK_MARGIN),HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+# The round on the base route, with its final report and GDS. The variant
+# base_eco is the one that make signoff signs off.
+eco-final:
+	$(MAKE) --no-print-directory -f $(FLOW_MK) eco ECO_FROM=base ECO_VARIANT=base_eco
+	$(FLOW_ORFS) FLOW_VARIANT=base_eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

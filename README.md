@@ -198,7 +198,7 @@ on the placed database.
 |---|---|
 | `make place` | platform, synthesis, scan swap, floorplan and placement |
 | `make final` | through the clock tree and routing to `6_final.odb` and GDS |
-| `make signoff` | `make final`, then every sign-off check and the project's own checks |
+| `make signoff` | `make final`, the ECO stage on sign-off's parasitics (variant `base_eco`), then every sign-off check and the project's own checks on it |
 | `make checks` | scan shift and four-state reset simulations on the final netlist, and the correlation |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC of the final block in `build/views` |
 | `make rc-fit` | per-layer unit R and C fitted to OpenRCX extraction of the final database |
