@@ -153,6 +153,20 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures $block]
 
 # ----------------------------------------------------------------------------
+# Slow clock leaves
+# ----------------------------------------------------------------------------
+
+# A leaf with a register clock pin slower than ECO_CLOCK_SLEW at the slow
+# corner is split (flow/clock_leaves.tcl). On the slow leaves of p16 the
+# slow corner's slew was 1.43 to 1.61 times the typical one's, so 0.20 ns
+# is about 128 ps at the typical corner, where sign-off allows 150 ps.
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+  split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) 24 300
+  sta::network_changed_non_sdc
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree held
 # ----------------------------------------------------------------------------
 
@@ -315,57 +329,61 @@ puts "eco: $moved cells moved, wires of [llength $changed_nets] changed nets rem
 # brings that pin into the worker across the edge, and when none of the
 # pin's access points lies there the router stops (DRT-1231). The wires of
 # such nets are removed so that they are routed again from their pins.
-set grid [$block getGCellGrid]
-set edge_x [dict create]
-set edge_y [dict create]
-foreach {coords edges} [list [$grid getGridX] edge_x [$grid getGridY] edge_y] {
-  for {set i 0} {$i < [llength $coords]} {incr i 7} {
-    dict set $edges [lindex $coords $i] 1
+proc clear_edge_wires {block} {
+  set grid [$block getGCellGrid]
+  set edge_x [dict create]
+  set edge_y [dict create]
+  foreach {coords edges} [list [$grid getGridX] edge_x [$grid getGridY] edge_y] {
+    for {set i 0} {$i < [llength $coords]} {incr i 7} {
+      dict set $edges [lindex $coords $i] 1
+    }
   }
-}
 
-set edge_nets {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set pin_boxes {}
-  foreach iterm [$net getITerms] {
-    lappend pin_boxes [$iterm getBBox]
-  }
-  set x ""
-  set y ""
-  set on_edge 0
-  for {set i 0} {$i < [$wire length] && !$on_edge} {incr i} {
-    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
-    if {$opcode <= 2} {
-      set x ""
-      set y ""
-      continue
-    } elseif {$opcode == 4} {
-      set x [$wire getData $i]
-    } elseif {$opcode == 5} {
-      set y [$wire getData $i]
-    } else {
+  set edge_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    if {$x eq "" || $y eq "" || !([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
-      continue
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      lappend pin_boxes [$iterm getBBox]
     }
-    foreach box $pin_boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set on_edge 1
-        break
+    set x ""
+    set y ""
+    set on_edge 0
+    for {set i 0} {$i < [$wire length] && !$on_edge} {incr i} {
+      set opcode [expr {[$wire getOpcode $i] & 0x1f}]
+      if {$opcode <= 2} {
+        set x ""
+        set y ""
+        continue
+      } elseif {$opcode == 4} {
+        set x [$wire getData $i]
+      } elseif {$opcode == 5} {
+        set y [$wire getData $i]
+      } else {
+        continue
+      }
+      if {$x eq "" || $y eq "" || !([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
+        continue
+      }
+      foreach box $pin_boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set on_edge 1
+          break
+        }
       }
     }
+    if {$on_edge} {
+      odb::dbWire_destroy $wire
+      lappend edge_nets $net
+    }
   }
-  if {$on_edge} {
-    odb::dbWire_destroy $wire
-    lappend edge_nets $net
-  }
+  puts "eco: wires of [llength $edge_nets] nets ending on a worker edge inside a pin removed"
 }
-puts "eco: wires of [llength $edge_nets] nets ending on a worker edge inside a pin removed"
+
+clear_edge_wires $block
 
 # The global router skips every net that still has its wires and takes
 # those wires as blockages, so only the changed nets get guides. An
@@ -430,15 +448,19 @@ route_detail $block $route_args
 
 # repair_antennas clears the router's congestion allowance unless given
 # -allow_congestion, and then marks the saved guides congested, which
-# stops the next detailed route (DRT-0352).
+# stops the next detailed route (DRT-0352). It takes the wires off the nets
+# that it repairs and moves no cell (886 diodes on the 296 nets of p16),
+# and diodes alone are used, as at global routing. The worker edges are
+# cleared again before each route, since the route before left new wires.
 set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {![check_antennas -report_file $antenna_report]} {
     break
   }
-  if {![repair_antennas -allow_congestion]} {
+  if {![repair_antennas -allow_congestion -diode_only]} {
     break
   }
+  clear_edge_wires $block
   route_detail $block $route_args
 }
 set antenna_nets  [check_antennas -report_file $antenna_report]
