@@ -385,6 +385,32 @@ proc clear_edge_wires {block} {
 
 clear_edge_wires $block
 
+# Nets that the source's last detailed route left with markers are routed
+# again from their pins. The round on p16 ended after 60 passes with four
+# shorts of one SRAM address net against its macro.
+set source_reports [file join [file dirname $::env(REPORTS_DIR)] [file tail $source_dir]]
+set marked_nets [dict create]
+foreach report [list $source_reports/6_0_eco_drc.rpt $source_reports/5_route_drc.rpt] {
+  if {![file exists $report]} {
+    continue
+  }
+  set stream [open $report r]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    dict set marked_nets [string map {\\ ""} $name] 1
+  }
+  close $stream
+  break
+}
+set cleared 0
+foreach name [dict keys $marked_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared of [dict size $marked_nets] nets with router markers in the source removed"
+
 # The global router skips every net that still has its wires and takes
 # those wires as blockages, so only the changed nets get guides. An
 # incremental session rebuilds its routes from stored guides that miss some
