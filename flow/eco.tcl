@@ -160,10 +160,13 @@ set signatures_before [net_signatures $block]
 # corner is split (flow/clock_leaves.tcl). On the slow leaves of p16 the
 # slow corner's slew was 1.43 to 1.61 times the typical one's, so 0.20 ns
 # is about 128 ps at the typical corner, where sign-off allows 150 ps.
+# The timer follows the database's changes by itself. A call of
+# sta::network_changed_non_sdc here dropped the extracted parasitics of
+# every net, and the repair of run p17_eco then saw 1 slew violation of
+# 728 and no setup miss.
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
   split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) 24 300
-  sta::network_changed_non_sdc
 }
 
 # ----------------------------------------------------------------------------
