@@ -133,11 +133,11 @@ again from 30,948 markers.
 
 Its repair ran after the clock split, on estimates for every net (see
 p17_eco below), so its cells were placed against figures that sign-off
-does not read. The antenna round's route was at 25 markers after 29
-passes and about two hours at 4 threads when it was stopped at the end
-of the session, so it wrote no database. An antenna round therefore
-costs a route of two hours or more on this block, and ``make signoff``
-leaves it out.
+does not read. The antenna round's route fell to 25 markers after 28
+passes and to 2 after 43, and was still at 2 after 46 passes and 2 h
+34 min at 4 threads, when it was stopped to end the session, so it wrote
+no database. An antenna round therefore costs a route of two and a half
+hours or more on this block, and ``make signoff`` leaves it out.
 
 Build p17
 ---------

@@ -87,4 +87,4 @@ k17r,200a6d1 (global route of k17),detailed route capped at 4 passes and sign-of
 p17,040f733,sign-off (make signoff; detailed route clean after 52 passes),-0.528,-3.456,0.009,884,0,51286,757220,018
 p16_eco,6b81dd4 (ECO stage on p16),ECO round on sign-off's parasitics and sign-off,-0.665,-6.730,0.078,,4 (router) 1 (deck),51380,759312,018
 p17_eco,42b5a7f (ECO stage on p17),ECO round with clock-leaf split (repair on estimates) and sign-off,-0.566,-9.596,-0.036,,0,51727,763480,018
-p16_eco2,42b5a7f (ECO stage on p16_eco),ECO round with clock-leaf split and an antenna round (stopped in the antenna round's route),,,,,25 (router; pass 28 of the antenna round),,,018
+p16_eco2,42b5a7f (ECO stage on p16_eco),ECO round with clock-leaf split and an antenna round (stopped in the antenna round's route),,,,,2 (router; pass 45 of the antenna round),,,018

@@ -147,8 +147,8 @@ stage figures from the runs named.
 - Antennas: about 300 nets after each detailed route, left over from the
   repair on the global routes. The antenna round of the ECO stage moves no
   cell and now clears worker-edge wires first, but its route restarts
-  from about 31,000 markers (p16_eco2), so `make signoff` runs the stage
-  without it.
+  from about 31,000 markers and still had 2 after 46 passes and 2 h 34 min
+  (p16_eco2), so `make signoff` runs the stage without it.
 - Global-route overflow: 884 cells in p17, mostly in the child-port
   column of the south band (x 1,500 to 1,750 um). Detailed routing of
   p17 took 2 h 54 min at 8 threads, and its last passes ran on a few
