@@ -169,69 +169,91 @@ module child_issue
   // so its first children are on the ports one edge after it arrives.
   logic              from_buffer;
   logic              source_valid;
-  logic [9:0]        source_tag;
   logic              source_raid5;
-  logic [PORTS-1:0]  source_lane_valid;
-  lane_t [PORTS-1:0] source_lanes;
-  raid5_set_t        source_raid5_set;
-  raid5_sizes_t      source_sizes;
+  logic [2:0]        source_strips;
   logic [1:0]        source_phase;
+  logic              last_cycle;
+  raid5_set_t        head_raid5_set;
+  raid5_sizes_t      head_sizes;
+  lane_t [PORTS-1:0] head_lanes;
 
-  assign from_buffer       = buffered;
-  assign source_valid      = from_buffer || iss_valid;
-  assign source_tag        = from_buffer ? head_set.tag        : iss_set.tag;
-  assign source_raid5      = from_buffer ? head_set.raid5      : iss_set.raid5;
-  assign source_lane_valid = from_buffer ? head_set.lane_valid : iss_set.lane_valid;
-  assign source_lanes      = from_buffer ? head_set.body       : iss_set.lanes;
-  assign source_raid5_set  = from_buffer ? head_set.body[RAID5_BITS-1:0] : iss_set.raid5_set;
-  assign source_sizes      = from_buffer ? head_set.body[RAID5_BITS+:SIZES_BITS] : arriving_lanes[SIZES_BITS-1:0];
-  assign source_phase      = from_buffer ? phase               : 2'd0;
+  assign head_raid5_set = head_set.body[RAID5_BITS-1:0];
+  assign head_sizes     = head_set.body[RAID5_BITS+:SIZES_BITS];
+  assign head_lanes     = head_set.body;
+
+  assign from_buffer   = buffered;
+  assign source_valid  = from_buffer || iss_valid;
+  assign source_raid5  = from_buffer ? head_set.raid5 : iss_set.raid5;
+  assign source_strips = from_buffer ? head_raid5_set.strips : iss_set.raid5_set.strips;
+  assign source_phase  = from_buffer ? phase : 2'd0;
+  assign last_cycle    = !source_raid5 || (source_phase == source_strips[2:1]);
 
   // ==========================================================================
-  // RAID-5 set expansion
+  // Port sources and RAID-5 set expansion
   // ==========================================================================
 
-  raid5_set_t      r5;
-  logic [7:0][7:0] members;
-  logic [3:0]      strips;
-  logic [4:0]      child_count;
-  logic            single_strip;
-  logic [47:0]     parity_lba;
-  logic [15:0]     parity_length;
-  logic [3:0]      old_reads;
-  logic            last_cycle;
-
-  assign r5            = source_raid5_set;
-  assign members       = r5.members;
-  assign strips        = {1'b0, r5.strips};
-  assign child_count   = {strips, 1'b0} + 5'd2;
-  assign single_strip  = (r5.strips == 3'd1);
-  assign parity_lba    = single_strip ? source_sizes.first_lba : r5.stripe_base;
-  assign parity_length = single_strip ? r5.length : source_sizes.strip_size;
-
-  assign old_reads     = strips + 4'd1;
-  assign last_cycle    = !source_raid5 || (source_phase == r5.strips[2:1]);
+  logic  [PORTS-1:0]      port_raid5;
+  logic  [PORTS-1:0][9:0] port_tag;
+  logic  [PORTS-1:0]      port_lane_valid;
+  lane_t [PORTS-1:0]      port_lane;
+  logic  [PORTS-1:0][3:0] raid5_old_reads;
+  lane_t [PORTS-1:0]      raid5_lane;
+  logic  [PORTS-1:0]      raid5_valid;
 
   // Child k of the set goes out in cycle k / 4 on port k mod 4, in the order
   // old data for each strip, old parity, new data for each strip, new parity.
-  lane_t [PORTS-1:0] raid5_lane;
-  logic  [PORTS-1:0] raid5_valid;
-
   for (genvar p = 0; p < PORTS; p++) begin : g_expand
-    logic [3:0] child;
-    logic       old_data;
-    logic       old_parity;
-    logic       new_parity;
-    logic       parity;
-    logic [3:0] strip;
-    logic [4:0] column_term;
-    logic [4:0] member_sum;
-    logic [2:0] member_wrapped;
-    logic [2:0] data_member;
-    logic [2:0] member;
-    lane_t      expanded;
+    logic         port_buffered;
+    raid5_set_t   r5;
+    raid5_sizes_t sizes;
+    logic [1:0]   set_phase;
+    logic [3:0]   strips;
+    logic [4:0]   child_count;
+    logic         single_strip;
+    logic [47:0]  parity_lba;
+    logic [15:0]  parity_length;
+    logic [3:0]   child;
+    logic         old_data;
+    logic         old_parity;
+    logic         new_parity;
+    logic         parity;
+    logic [3:0]   strip;
+    logic [4:0]   column_term;
+    logic [4:0]   member_sum;
+    logic [2:0]   member_wrapped;
+    logic [2:0]   data_member;
+    logic [2:0]   member;
+    lane_t        expanded;
 
-    assign child      = {source_phase, 2'(p)};
+    // Each port selects its source set on its own copy of buffered, which
+    // keep holds apart in synthesis. One select flop for all four ports
+    // was the worst setup path after routing.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_buffered <= 1'b0;
+      end else begin
+        port_buffered <= (count_next != '0);
+      end
+    end
+
+    assign port_raid5[p]      = port_buffered ? head_set.raid5         : iss_set.raid5;
+    assign port_tag[p]        = port_buffered ? head_set.tag           : iss_set.tag;
+    assign port_lane_valid[p] = port_buffered ? head_set.lane_valid[p] : iss_set.lane_valid[p];
+    assign port_lane[p]       = port_buffered ? head_lanes[p]          : iss_set.lanes[p];
+    assign r5                 = port_buffered ? head_raid5_set         : iss_set.raid5_set;
+    assign sizes              = port_buffered ? head_sizes             : arriving_lanes[SIZES_BITS-1:0];
+    assign set_phase          = port_buffered ? phase                  : 2'd0;
+
+    assign strips        = {1'b0, r5.strips};
+    assign child_count   = {strips, 1'b0} + 5'd2;
+    assign single_strip  = (r5.strips == 3'd1);
+    assign parity_lba    = single_strip ? sizes.first_lba : r5.stripe_base;
+    assign parity_length = single_strip ? r5.length : sizes.strip_size;
+
+    assign raid5_old_reads[p] = strips + 4'd1;
+
+    assign child      = {set_phase, 2'(p)};
     assign old_data   = (child < strips);
     assign old_parity = (child == strips);
     assign new_parity = ({1'b0, child} == child_count - 5'd1);
@@ -252,7 +274,7 @@ module child_issue
 
     always_comb begin
       expanded.member = member;
-      expanded.drive  = members[member];
+      expanded.drive  = r5.members[member];
 
       if (old_data) begin
         expanded.kind = KIND_READ_OLD_DATA;
@@ -268,14 +290,14 @@ module child_issue
         expanded.drive_lba = parity_lba;
         expanded.length    = parity_length;
       end else if (strip == 4'd0) begin
-        expanded.drive_lba = source_sizes.first_lba;
-        expanded.length    = source_sizes.first_piece;
+        expanded.drive_lba = sizes.first_lba;
+        expanded.length    = sizes.first_piece;
       end else if (strip == strips - 4'd1) begin
         expanded.drive_lba = r5.stripe_base;
-        expanded.length    = source_sizes.last_piece;
+        expanded.length    = sizes.last_piece;
       end else begin
         expanded.drive_lba = r5.stripe_base;
-        expanded.length    = source_sizes.strip_size;
+        expanded.length    = sizes.strip_size;
       end
     end
 
@@ -309,12 +331,12 @@ module child_issue
     lane_t lane;
     logic  port_clk;
 
-    assign lane           = source_raid5 ? raid5_lane[p] : source_lanes[p];
-    assign group_valid[p] = source_raid5 ? raid5_valid[p] : source_lane_valid[p];
+    assign lane           = port_raid5[p] ? raid5_lane[p] : port_lane[p];
+    assign group_valid[p] = port_raid5[p] ? raid5_valid[p] : port_lane_valid[p];
 
-    assign group_word[p].old_reads  = source_raid5 ? old_reads : 4'd0;
+    assign group_word[p].old_reads  = port_raid5[p] ? raid5_old_reads[p] : 4'd0;
     assign group_word[p].generation = generation;
-    assign group_word[p].tag        = source_tag;
+    assign group_word[p].tag        = port_tag[p];
     assign group_word[p].length     = lane.length;
     assign group_word[p].drive_lba  = lane.drive_lba;
     assign group_word[p].member     = lane.member;
@@ -339,18 +361,26 @@ module child_issue
 
   assign count_next = count + (SLOT_BITS+1)'(push) - (SLOT_BITS+1)'(pop);
 
+  // keep also on this copy, or synthesis merges one port's copy into it
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffered <= 1'b0;
+    end else begin
+      buffered <= (count_next != '0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head       <= '0;
       count      <= '0;
-      buffered   <= 1'b0;
       phase      <= '0;
       port_valid <= '0;
       iss_credit <= 1'b0;
     end else begin
       head       <= head + SLOT_BITS'(pop);
       count      <= count_next;
-      buffered   <= (count_next != '0);
       iss_credit <= set_done;
 
       if (advance) begin
