@@ -83,6 +83,22 @@ proc group_site {sinks} {
   return $best
 }
 
+# a clock buffer named after its new net, fed from feed and driving loads
+proc add_clock_buffer {master feed name loads site} {
+  set block  [ord::get_db_block]
+  set net    [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  $buffer setLocation {*}$site
+  $buffer setPlacementStatus PLACED
+}
+
 # A leaf is split when one of its register clock pins is slower than the
 # limit at the slow corner. Its groups hold at most max_sinks sinks within
 # max_span_um (half perimeter). Other loads than registers, macros and
@@ -195,24 +211,103 @@ proc split_slow_clock_leaves {limit_ns max_sinks max_span_um} {
       while {[$block findNet ${stem}_split_$number] ne "NULL"} {
         incr number
       }
-      set part   [odb::dbNet_create $block ${stem}_split_$number]
-      set buffer [odb::dbInst_create $block $master ${stem}_split_${number}_buffer]
-      $part setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $part
       set loads $group
       if {[dict exists $diode_group $index]} {
         lappend loads {*}[dict get $diode_group $index]
       }
-      foreach load $loads {
-        $load disconnect
-        $load connect $part
-      }
-      $buffer setLocation {*}[group_site $group]
-      $buffer setPlacementStatus PLACED
+      add_clock_buffer $master $feed ${stem}_split_$number $loads [group_site $group]
       incr added
     }
   }
   puts "clock_leaves: [dict size $slow_nets] slow leaves, $split split, $skipped left, $added leaf buffers added"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Early port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival of all registers. Port registers more than early_ns before that
+# mean get a clock buffer in front of their clock pins, one for each leaf
+# net, placed at the pins' centre. Only core_clk is looked at, since the
+# APB registers keep well inside their 0.6 ns.
+
+# Registers that an input reaches or that reach an output. The supply
+# ports are left out, since the fanin search crashes on them (signal 11).
+proc port_registers {} {
+  set skipped_ports {clk pclk rst_n presetn test_mode scan_en}
+  set inputs  {}
+  set outputs {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $skipped_ports} {
+      continue
+    }
+    switch [get_property $port direction] {
+      input  { lappend inputs $port }
+      output { lappend outputs $port }
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                       [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+    dict set names [get_full_name $cell] 1
+  }
+  return [dict keys $names]
+}
+
+proc delay_early_port_registers {registers early_ns buffer_master} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "clock_leaves: no master $buffer_master"
+  }
+
+  set total 0.0
+  set count 0
+  set arrivals [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock_leaves: no arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+    dict set arrivals [file dirname [get_full_name $pin]] [list $pin $arrival]
+  }
+  set mean [expr {$total / $count}]
+
+  set early_nets [dict create]
+  set worst  0.0
+  set ported 0
+  set early  0
+  foreach name $registers {
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    incr ported
+    lassign [dict get $arrivals $name] pin arrival
+    set offset [expr {$arrival - $mean}]
+    set worst  [expr {min($worst, $offset)}]
+    if {$offset < -$early_ns} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early_nets [[$iterm getNet] getName] $iterm
+      incr early
+    }
+  }
+
+  set added 0
+  dict for {name sinks} $early_nets {
+    set net    [$block findNet $name]
+    set stem   [regsub -all {[^A-Za-z0-9_]} $name _]
+    set number 0
+    while {[$block findNet ${stem}_late_$number] ne "NULL"} {
+      incr number
+    }
+    add_clock_buffer $master $net ${stem}_late_$number $sinks [group_site $sinks]
+    incr added
+  }
+  puts [format "clock_leaves: core_clk mean %.3f ns, %d port registers, earliest %.3f ns from the mean, %d earlier than %.2f ns, %d buffers added" \
+    $mean $ported $worst $early $early_ns $added]
   return $added
 }
