@@ -248,11 +248,18 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $dont_use_cells
 }
 
+# ECO_SETUP_REPAIR=0 leaves out the setup repair. In p17_eco3 the cells
+# that it resized in the child-port column had their nets rerouted with
+# detours that placement estimates do not see, and sign-off read -1.205 ns
+# where the round's estimate was -0.040 ns against its margin.
+#
 # ECO_REPAIR=0 leaves the cells as they are, for a round that only renames
 # nets, repairs antennas and puts the fill back.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR) ne "0"} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
