@@ -88,3 +88,5 @@ p17,040f733,sign-off (make signoff; detailed route clean after 52 passes),-0.528
 p16_eco,6b81dd4 (ECO stage on p16),ECO round on sign-off's parasitics and sign-off,-0.665,-6.730,0.078,,4 (router) 1 (deck),51380,759312,018
 p17_eco,42b5a7f (ECO stage on p17),ECO round with clock-leaf split (repair on estimates) and sign-off,-0.566,-9.596,-0.036,,0,51727,763480,018
 p16_eco2,42b5a7f (ECO stage on p16_eco),ECO round with clock-leaf split and an antenna round (stopped in the antenna round's route),,,,,2 (router; pass 45 of the antenna round),,,018
+p17_eco3,9fe535e (ECO stage on p17),ECO round on sign-off's parasitics with clock-leaf split and port-register step; sign-off,-1.205,-8.656,-0.037,,0,51770,764210,019
+p17_eco4,c2f4dc5 (ECO stage on p17; ECO_SETUP_REPAIR=0),ECO round as p17_eco3 without setup repair; sign-off,-1.289,-11.890,-0.045,,0,51761,764060,019

@@ -20,47 +20,45 @@ south band.
 
 The block is **not signed off**. The figures below come from run p17
 (record 018), `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on a fresh
-clone of commit 040f733, unless another run is named.
+clone of commit 040f733, unless another run is named. Record 019 covers
+the runs that followed it.
 
-Run p17 is the first clean detailed route of the design since the setup
-changes of record 015: no router marker after 52 passes (2 h 54 min at 8
-threads), reached 28 minutes after the clone. Its sign-off, which that
-`make signoff` ran on the routed base, ended:
+Run p17 is the last complete `make signoff` build. Its detailed route
+was clean after 52 passes (2 h 54 min at 8 threads), and its sign-off
+ended:
 
     SIGNOFF FAIL raid_engine (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
-Routing, DRC and LVS found nothing. They fail only because `signoff/pending`
-still held their rows from p16, which are now removed. Equivalence, the RTL
-and gate-level benches, coverage, mutants, crossings, structure, placement,
-grid, macros, parasitics, corners, power, IR drop and the SDC checks pass.
-The lock check was not applicable, because the clone stood outside the
-project's folder. Setup misses by 0.528 ns at ss_100C_1v60 on 27 endpoints,
-from the child-issue select `buffered` to the child-port output registers,
-and hold is met at every corner. The clock pin slew at the typical corner
-(1,038.2 ps on 503 pins), the port register distance from the clock mean
-(0.501 ns against 0.5), slew and capacitance after routing (728 and 90
-pins) and 302 antenna nets are open (`signoff/pending`). The scan shift
-and four-state checks pass on p17's database, and the path correlation
-misses (+11.35% against 5%).
+Routing, DRC and LVS found nothing and failed only on stale pending rows,
+since removed. Setup misses by 0.528 ns at ss_100C_1v60 on 27 endpoints,
+from the child-issue select `buffered` to the child-port output
+registers, and hold is met at every corner. Clock pin slew, the port
+registers' distance from the clock mean, slew and capacitance after
+routing, and antennas are open (`signoff/pending`). The scan shift and
+four-state checks pass on p17's database, and the path correlation
+misses.
 
-`make signoff` now also runs the ECO stage (`flow/eco.tcl`) on the routed
-base, timed on sign-off's own parasitics, with a split of slow clock
-leaves, and signs off that variant (`base_eco`). Run p17 was started
-before that change. The stage was run by hand on p16 (p16_eco), on p17
-(p17_eco) and again on p16_eco with an antenna round (p16_eco2); record
-018 gives their figures. On p16 the round took slew and capacitance from
-652 and 86 pins to 115 and 14 and left a nearly clean route (4 shorts of
-one net), but setup fell from -0.354 ns to -0.665 ns, because the
-repaired nets in the child-port column were rerouted longer than their
-placement estimates. On p17 the split of slow clock leaves took the clock
-pins over 150 ps from 503 to 16, and moved 86 port registers more than
-0.5 ns before the clock mean (0.532 ns). Its repair ran on placement
-estimates for every net, because a timer call after the split dropped the
-extracted parasitics; the call is removed (commit 90a8adc), and no round
-without it has run yet. The sign-off of p17_eco, run from the project's
-folder, ended `SIGNOFF OPEN` with 25 checks passed, the lock, routing, DRC
-and LVS among them, and antenna, slack (-0.566 ns, and hold -0.036 ns at
-ff on 3 endpoints), clocks, electrical and record open.
+Commit 964f393 changes the RTL for that setup path: each child port now
+selects its source set on its own copy of `buffered`. Build p18, a
+`make signoff` of that commit on a fresh clone, left +0.533, -0.232 and
+-0.141 ns at the exits of placement, the tree and global routing,
+against +0.484, -0.044 and -0.508 ns in p17, and 22 endpoints (-1.9 ns)
+short after global routing instead of 197 (-46.0 ns). Its global-route
+overflow rose to 1,132 cells, in the child-port column, and its detailed
+route was still at 148 markers after pass 20 (11 to 17 minutes a pass)
+when it was stopped, so p18 has no sign-off.
+
+The ECO stage now reads sign-off's SPEF without losing it after the leaf
+split (commit 90a8adc), and gives port registers more than 0.40 ns before
+the clock mean a clock buffer (commit 9fe535e). Two rounds on p17 show
+what it does. In p17_eco3 (the stage as `make signoff` runs it) the
+clock pins over 150 ps fell from 503 to 8 (193.0 ps), the port registers
+came within 0.409 ns of the mean, slew and capacitance fell from 728 and
+90 pins to 137 and 15, and routing, DRC and LVS stayed clean. Setup fell
+to -1.205 ns on the same path, and hold missed by 0.016 ns at ff on 13
+endpoints. p17_eco4, without the setup repair, read -1.289 ns, so the
+loss comes from the rerouting of repaired nets through the child-port
+column, not from the setup repair.
 
 ### RTL freeze
 
@@ -69,16 +67,18 @@ here an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. Commits 741d4cc, 6a29cea, baef04b, 39b85df and
 67e9c65 changed `child_issue`, `wait_list`, `stripe_lock` and `splitter`
 after it, each for a setup path of run p8 or of a later trial (record
-015). The table gives the design's size at freeze and in run p17 (commit
-040f733), whose floorplan was sized from the larger synthesised area.
+015), and commit 964f393 changed `child_issue` for the worst setup path
+of p17's sign-off (record 019). The table gives the design's size at
+freeze and in build p18 (commit 964f393), whose floorplan was sized from
+the larger synthesised area of p17.
 
-| Figure | At freeze (d220da9) | Now (p17, 040f733) |
+| Figure | At freeze (d220da9) | Now (p18, 964f393) |
 |---|---|---|
 | `WAIT_ENTRIES` | 8 | 8 |
-| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 42,197 (38,891 logic cells, 13,338 registers) |
-| Placed cells after placement | 43,259 (p3) | 45,442 |
-| Placed cells after the tree | 48,691 (p7) | 50,361 |
-| Placed cells after routing | 50,180 besides taps and fill (p8) | 51,286 besides taps, fill and 12,207 antenna diodes |
+| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 41,893 (13,342 registers); p17 42,197 |
+| Placed cells after placement | 43,259 (p3) | 45,039 |
+| Placed cells after the tree | 48,691 (p7) | 50,493 |
+| Placed cells after routing | 50,180 besides taps and fill (p8) | not routed; 51,341 and 11,750 antenna diodes after global routing |
 | Die | 2,985.0 x 1,990.0 um (3:2) | 3,006.0 x 2,004.0 um (3:2) |
 | Core | 2,964.7 x 1,966.56 um | 2,985.9 x 1,982.9 um |
 | Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | 46.0% |
@@ -105,11 +105,11 @@ stage figures from the runs named.
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage, p17 |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
 | Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p17 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.528 ns extracted (27 endpoints, -3.456 ns). Stage exits of p17: +0.484 ns after placement, -0.044 ns after the tree, -0.508 ns after global routing | `signoff run`, record 018 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.528 ns extracted (27 endpoints, -3.456 ns). Stage exits of p17: +0.484 ns after placement, -0.044 ns after the tree, -0.508 ns after global routing; of p18 (RTL change 964f393): +0.533, -0.232 and -0.141 ns | `signoff run`, records 018 and 019 |
 | Hold 50 ps, fast corner too | met | met in both modes at every corner (+0.009 ns at ff) | `signoff run`, p17 |
-| Slew, capacitance, fanout | Liberty and SDC | 728 slew and 90 capacitance pins over at ss, no repair after routing in this build | `signoff/pending` |
-| Port registers from the clock mean | 0.5 ns | 0.501 ns (1 of 658 over) | `signoff/pending` |
-| Clock pin slew | 150 ps at tt | 1,038.2 ps, 503 of 13,338 pins over | `signoff/pending` |
+| Slew, capacitance, fanout | Liberty and SDC | 728 slew and 90 capacitance pins over at ss, no repair after routing in this build; 137 and 15 after the ECO round p17_eco3 | `signoff/pending`, record 019 |
+| Port registers from the clock mean | 0.5 ns | 0.501 ns (1 of 658 over); 0.409 ns after the ECO round p17_eco3 | `signoff/pending`, record 019 |
+| Clock pin slew | 150 ps at tt | 1,038.2 ps, 503 of 13,338 pins over; 193.0 ps, 8 pins over after the ECO round p17_eco3 | `signoff/pending`, record 019 |
 | Outline 3:2 | 3:2 | 3,006.0 x 2,004.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.0% | `flow/floorplan.py`, p17 |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
@@ -128,37 +128,38 @@ stage figures from the runs named.
 ## Open items
 
 - Setup: -0.528 ns at sign-off in p17, on paths from the child-issue
-  select `buffered` to the child-port output registers. That one flop
-  selects every port's data source. The ECO round does not close these
-  paths, because their repaired nets are rerouted through the congested
-  child-port column longer than their placement estimates (p16_eco,
-  record 018). A copy of the select for each port is the RTL change that
-  this report line calls for; it is not made yet.
-- Clock pin slew at the typical corner: 503 pins over 150 ps in p17, on
-  leaves of gated subtrees spread over hundreds of um. The ECO stage now
-  splits leaves slower than 0.20 ns at ss after routing, which left 16
-  pins over in p17_eco but moved port registers away from the mean
-  (record 018). The leaf split of the branch `clock-leaves`, made at the
-  tree stage, is not merged (record 017).
-- Port registers: 0.501 ns from the clock mean in p17 against 0.5 ns.
-- Slew and capacitance after routing: 728 and 90 pins in p17. The ECO
-  stage, now part of `make signoff`, repairs them on sign-off's
-  parasitics; no `make signoff` with it has run yet.
+  select `buffered` to the child-port output registers. Commit 964f393
+  gives each port its own copy of the select, and took build p18 from
+  -0.508 to -0.141 ns after global routing.
+- Detailed routing of p18: 1,132 cells of global-route overflow (p17:
+  884), in the child-port column of the south band, where the select
+  copies added logic. Its route ran 11 to 17 minutes a pass on a few
+  workers from pass 19 and still had 148 markers after pass 20.
+- ECO rounds lose setup: every round so far (p16_eco, p17_eco3,
+  p17_eco4) ended 0.3 to 0.8 ns worse than its source, because the nets
+  of repaired cells are routed again with detours through the
+  child-port column that placement estimates do not see (record 019).
+- Clock pin slew at the typical corner: 503 pins over 150 ps in p17. The
+  ECO stage's leaf split left 8 pins over (193.0 ps) in p17_eco3, on the
+  two leaves that a clock gate feeds, which it leaves alone.
+- Hold after an ECO round: -0.016 ns at ff on 13 endpoints in p17_eco3
+  (`u_stripe_lock/iss_lock_holder` to a parent bank), though the round
+  repairs hold with 0.1 ns of margin.
+- Slew and capacitance after routing: 728 and 90 pins in p17, 137 and 15
+  after the round p17_eco3, where a few rerouted nets came back far
+  longer (422.1 fF against 339.7 fF).
 - Antennas: about 300 nets after each detailed route, left over from the
   repair on the global routes. The antenna round of the ECO stage moves no
   cell and now clears worker-edge wires first, but its route restarts
   from about 31,000 markers and still had 2 after 46 passes and 2 h 34 min
   (p16_eco2), so `make signoff` runs the stage without it.
-- Global-route overflow: 884 cells in p17, mostly in the child-port
-  column of the south band (x 1,500 to 1,750 um). Detailed routing of
-  p17 took 2 h 54 min at 8 threads, and its last passes ran on a few
-  workers at a time.
 - Path delay correlation +11.35% against 5% (p17). Net capacitance
   passes.
 - The stage margin of placement is also the setup margin of the
   placement repair, so a new margin changes the next build. The margins
   measured on p17 (1.012, 0.484 and -0.020 ns) are not yet in
-  `flow/stage_margins.csv`. The flow stops at a missed stage margin unless
+  `flow/stage_margins.csv`, and p18, whose stage exits differ, has no
+  clean sign-off to measure against. The flow stops at a missed stage margin unless
   `STAGE_MARGIN_MEASURE=1` is set.
 - runs/signoff.csv is not recorded.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
