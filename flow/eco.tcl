@@ -442,28 +442,6 @@ puts "eco: wires of $cleared of [dict size $marked_nets] nets with router marker
 # other nets, where it crashes.
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 
-# The gcell rows between the core and the south and north pins are nearly
-# empty, and the global route of p17_eco4 ran repaired nets along the south
-# row on met1 and met3 (u_child_issue/_1135_ for 270 um). ECO_CLOSE_MARGINS=1
-# closes those two layers in the rows that lie wholly outside the core,
-# found by halving the margin; met2 and met4 stay open for the pins.
-if {[info exists ::env(ECO_CLOSE_MARGINS)] && $::env(ECO_CLOSE_MARGINS) eq "1"} {
-  set micron [$block getDbUnitsPerMicron]
-  set die    [$block getDieArea]
-  set core   [$block getCoreArea]
-  set die_x0  [expr {[$die xMin] / double($micron)}]
-  set die_x1  [expr {[$die xMax] / double($micron)}]
-  set die_y0  [expr {[$die yMin] / double($micron)}]
-  set die_y1  [expr {[$die yMax] / double($micron)}]
-  set south_y [expr {($die_y0 + [$core yMin] / double($micron)) / 2}]
-  set north_y [expr {($die_y1 + [$core yMax] / double($micron)) / 2}]
-  foreach layer {met1 met3} {
-    set_global_routing_region_adjustment [list $die_x0 $die_y0 $die_x1 $south_y] -layer $layer -adjustment 1.0
-    set_global_routing_region_adjustment [list $die_x0 $north_y $die_x1 $die_y1] -layer $layer -adjustment 1.0
-  }
-  puts [format "eco: met1 and met3 closed below y %.2f um and above y %.2f um" $south_y $north_y]
-}
-
 # Ten rounds of extra iterations are run. Of 50, the first 24 took 4
 # minutes for 3,194 nets, each slower than the last, and the overflow that
 # is left is judged by detailed routing.

@@ -122,13 +122,11 @@ ECO_INPUTS   = $(wildcard $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_*) \
 # Scratch knobs: ECO_DRT_END_ITERATION caps each detailed route, and
 # ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty). ECO_REPAIR=0 skips
 # the timing and electrical repair, and ECO_SETUP_REPAIR=0 the setup repair
-# alone. ECO_CLOSE_MARGINS=1 closes met1 and met3 in the gcell rows outside
-# the core for the round's global route.
+# alone.
 ECO_DRT_END_ITERATION ?=
 ECO_ANTENNA_ROUNDS    ?=
 ECO_REPAIR            ?=
 ECO_SETUP_REPAIR      ?=
-ECO_CLOSE_MARGINS     ?=
 ECO_SETUP_MARGIN      ?=
 
 # Register clock pins slower than this at the slow corner (ns) get their
@@ -151,7 +149,7 @@ eco:
 	cp $(ECO_INPUTS) $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
 	ECO_SOURCE=$(ECO_SOURCE) \
-	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_CLOSE_MARGINS=$(ECO_CLOSE_MARGINS) \
+	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
