@@ -59,10 +59,65 @@ worst was the enable of a wait-list clock gate
 (``u_stripe_lock/u_wait_list/g_entry[7].u_gate``), -0.220 ns after the
 repair. The route was slower than p17's. From pass 19 each pass took 11
 to 17 minutes with about two of the eight threads busy, and the markers
-after pass 22, 148 of them, lay in the child-port column (x 1,670 to
+after pass 20, 148 of them, lay in the child-port column (x 1,670 to
 1,820 um, y 50 to 140 um) on nets of ``u_child_issue``, where the
-per-port muxes now stand. The run was stopped in pass 21 with no routed
-database.
+per-port muxes now stand. The route had 56 markers after pass 28 and
+20 after pass 46, with no routed database written yet.
+
+Capped route of p18 (p18cap)
+----------------------------
+
+To read p18 with extracted parasitics, as p16 was read in record 017,
+its global-route database went through detailed routing capped at
+passes 0 to 8 (``DETAILED_ROUTE_END_ITERATION=8``), the finish stage and
+the timing-side checks of sign-off (``--only parasitics, corners, slack,
+clocks, electrical, routing, antenna, power, ir, equiv``), from the
+project's folder. The route repeated p18's passes exactly and ended at
+3,134 markers after 59 minutes, so the figures stand for the design of
+commit 964f393 with the caveat that the last passes of a clean route
+move some wires.
+
+============  =====================================  =====================================
+Check         p17 (clean route)                      p18cap (3,134 markers)
+============  =====================================  =====================================
+setup, ss     -0.528 ns, 27 endpoints, -3.456 ns     -0.381 ns, 28 endpoints, -3.985 ns
+hold          +0.009 ns at ff                        +0.025 ns at ff
+clock slew    1,038.2 ps, 503 pins                   588.7 ps, 724 pins
+port skew     0.501 ns, 1 of 658                     0.998 ns, 88 of 662
+slew, ss      728 pins                               641 pins
+capacitance   90 pins                                81 pins
+antenna       302 nets                               263 nets
+============  =====================================  =====================================
+
+The worst setup path now starts at a select copy::
+
+    u_child_issue/g_expand[1].port_buffered$_DFF_PN0_/Q  (sdfrtp_2, 46 fF)  0.940    6.869
+    u_child_issue/_3324_/X   (buf_4)                                      0.451    7.320
+    u_child_issue/_3325_/X   (buf_4)                                      0.501    7.821
+    u_child_issue/_3326_/X   (dlymetal6s2s_1)                             0.980    8.801
+    u_child_issue/_3327_/X   (buf_4, 151 fF)                              1.002    9.803
+    u_child_issue/_3339_/X   (clkdlybuf4s15_2)                            0.840   11.621
+    u_child_issue/_5118_/X   (buf_2, 109 fF)                              0.991   13.413
+    u_child_issue/_5145_/Y   (mux2i_1)                                    1.601   15.014
+    ...
+    u_child_issue/cmd1_data[9]$_DFF_P_/D                                          17.632
+    slack (VIOLATED)                                                              -0.381
+
+The copy improved the path by 0.15 ns, less than hoped, for two
+reasons. Each copy still drives the selects of all the fields that its
+port uses, about 370, so its buffer tree is six deep. And the hold
+repair put two delay cells into that tree (1.8 ns together), where they
+lie on every setup path of the port. Which hold paths they serve was not
+traced. The port registers' distance from the clock mean grew to
+0.998 ns (``u_req_ingress/skid_fields[64]`` early), which the ECO
+stage's one buffer per leaf cannot close.
+
+The picture shows p18cap after its capped route. The child-port wiring
+fills the south band, and the overflow of global routing sat in its
+column between x 1,500 and 1,750 um.
+
+.. image:: 019-route-p18cap.png
+   :width: 640
 
 Port registers and the clock mean
 ---------------------------------
@@ -170,7 +225,43 @@ A net whose pins change has its wires removed, and the router's new
 path through the child-port column is longer than the old one, which
 no placement estimate foresees. A few nets also came back far longer,
 such as the output of ``u_cpl_ingress/g_bank[2].u_queue/_793_``
-(647.9 fF against 339.7 fF). The setup repair stays in the stage, and
-the next step is to keep the detours out of the round: route the
-changed nets on their old guides, or leave out the repairs whose nets
-run through the child-port column.
+(647.9 fF against 339.7 fF). The setup repair stays in the stage.
+
+The guides show where the detour goes. In p17 the net from ``_4449_``
+(``u_child_issue/_1135_``, three pins between x 1,355 and 1,719 um at
+y 90 um) ran between y 76 and 117 um. The round's global route sent it
+down to the gcell row at y 0 to 6.9 um, below the core's edge at
+10.88 um, and along that row on met1 and met3 for about 270 um. The row
+lies between the core and the south pins and is nearly empty, so the
+router takes it as free capacity. In p17's own guides 239 nets already
+run horizontally in the south or north margin row (23.6 mm of met1 and
+5.1 mm of met3, pin gcells included), and in p17_eco4's 271 (26.1 mm
+and 7.5 mm). A global-route region adjustment that closes met1 and met3
+in the margin rows, leaving met2 and met4 for the pins, is the next
+change to try, in the ECO stage and in the build's own global route.
+
+A first try of it (commit bfdd545, round p17_eco5) set the adjustment
+to 1.0 on met1 and met3 for regions from the die's edge to half the
+margin (y up to 5.44 um in the south). It changed nothing: the global
+route's resource table equalled p17_eco3's (met1 615,081 and met3
+496,052 after derating), and the first eight passes of the detailed
+route had exactly p17_eco3's marker counts, so the round was stopped
+and the knob reverted (commit d69e2a7). A scratch session on p17 read
+the same resources for a region up to 5.44 um or 6.9 um, and 3,617
+fewer met1 resources for one up to 13.8 um, which reaches into the core.
+How the router maps a region onto gcells has to be settled before the
+margin rows can be closed.
+
+Not run
+-------
+
+- p18's own detailed route did not finish, so p18 has no clean route,
+  no GDS and no complete sign-off, and its ``make signoff`` did not reach
+  the ECO stage.
+- p18cap's sign-off ran only the timing-side checks named above; its
+  DRC, LVS, benches, coverage, mutants, crossings and structure checks
+  were not run, and its routing check reads its router markers.
+- The project's scan shift, four-state and correlation checks were not
+  run on p18cap or on the ECO rounds.
+- The stage margins were not measured again, since p18 has no clean
+  sign-off.

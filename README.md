@@ -45,8 +45,13 @@ selects its source set on its own copy of `buffered`. Build p18, a
 against +0.484, -0.044 and -0.508 ns in p17, and 22 endpoints (-1.9 ns)
 short after global routing instead of 197 (-46.0 ns). Its global-route
 overflow rose to 1,132 cells, in the child-port column, and its detailed
-route was still at 148 markers after pass 20 (11 to 17 minutes a pass)
-when it was stopped, so p18 has no sign-off.
+route needed 11 to 17 minutes a pass from pass 19. A copy of its
+global-route database routed with passes 0 to 8 only (p18cap, 3,134
+markers) read setup -0.381 ns at sign-off (28 endpoints, -3.985 ns)
+against p17's -0.528 ns, hold met, clock pin slew 588.7 ps (724 pins)
+and the port registers 0.998 ns from the clock mean (88 of 662). The
+worst path now starts at a select copy, whose buffer tree holds two hold
+delay cells (1.8 ns).
 
 The ECO stage now reads sign-off's SPEF without losing it after the leaf
 split (commit 90a8adc), and gives port registers more than 0.40 ns before
@@ -78,7 +83,7 @@ the larger synthesised area of p17.
 | Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 41,893 (13,342 registers); p17 42,197 |
 | Placed cells after placement | 43,259 (p3) | 45,039 |
 | Placed cells after the tree | 48,691 (p7) | 50,493 |
-| Placed cells after routing | 50,180 besides taps and fill (p8) | not routed; 51,341 and 11,750 antenna diodes after global routing |
+| Placed cells after routing | 50,180 besides taps and fill (p8) | 51,341 besides taps, fill and 11,750 antenna diodes (p18cap, route capped at 9 passes) |
 | Die | 2,985.0 x 1,990.0 um (3:2) | 3,006.0 x 2,004.0 um (3:2) |
 | Core | 2,964.7 x 1,966.56 um | 2,985.9 x 1,982.9 um |
 | Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | 46.0% |
@@ -105,11 +110,11 @@ stage figures from the runs named.
 | Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage, p17 |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
 | Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p17 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.528 ns extracted (27 endpoints, -3.456 ns). Stage exits of p17: +0.484 ns after placement, -0.044 ns after the tree, -0.508 ns after global routing; of p18 (RTL change 964f393): +0.533, -0.232 and -0.141 ns | `signoff run`, records 018 and 019 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.528 ns extracted (27 endpoints, -3.456 ns). Stage exits of p17: +0.484 ns after placement, -0.044 ns after the tree, -0.508 ns after global routing; of p18 (RTL change 964f393): +0.533, -0.232 and -0.141 ns, and -0.381 ns extracted on its route capped at 9 passes (p18cap) | `signoff run`, records 018 and 019 |
 | Hold 50 ps, fast corner too | met | met in both modes at every corner (+0.009 ns at ff) | `signoff run`, p17 |
 | Slew, capacitance, fanout | Liberty and SDC | 728 slew and 90 capacitance pins over at ss, no repair after routing in this build; 137 and 15 after the ECO round p17_eco3 | `signoff/pending`, record 019 |
-| Port registers from the clock mean | 0.5 ns | 0.501 ns (1 of 658 over); 0.409 ns after the ECO round p17_eco3 | `signoff/pending`, record 019 |
-| Clock pin slew | 150 ps at tt | 1,038.2 ps, 503 of 13,338 pins over; 193.0 ps, 8 pins over after the ECO round p17_eco3 | `signoff/pending`, record 019 |
+| Port registers from the clock mean | 0.5 ns | 0.501 ns (1 of 658 over); 0.409 ns after the ECO round p17_eco3; 0.998 ns in p18cap | `signoff/pending`, record 019 |
+| Clock pin slew | 150 ps at tt | 1,038.2 ps, 503 of 13,338 pins over; 193.0 ps, 8 pins over after the ECO round p17_eco3; 588.7 ps, 724 pins in p18cap | `signoff/pending`, record 019 |
 | Outline 3:2 | 3:2 | 3,006.0 x 2,004.0 um | `make check-floorplan` |
 | Starting utilisation | 46% | 46.0% | `flow/floorplan.py`, p17 |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
@@ -130,18 +135,27 @@ stage figures from the runs named.
 - Setup: -0.528 ns at sign-off in p17, on paths from the child-issue
   select `buffered` to the child-port output registers. Commit 964f393
   gives each port its own copy of the select, and took build p18 from
-  -0.508 to -0.141 ns after global routing.
+  -0.508 to -0.141 ns after global routing, and to -0.381 ns extracted
+  on a route capped at 9 passes (p18cap). Each copy still drives about
+  370 selects through a buffer tree six deep, which the hold repair gave
+  two delay cells (1.8 ns); the hold paths that they serve are not yet
+  traced.
 - Detailed routing of p18: 1,132 cells of global-route overflow (p17:
   884), in the child-port column of the south band, where the select
   copies added logic. Its route ran 11 to 17 minutes a pass on a few
   workers from pass 19 and still had 148 markers after pass 20.
 - ECO rounds lose setup: every round so far (p16_eco, p17_eco3,
   p17_eco4) ended 0.3 to 0.8 ns worse than its source, because the nets
-  of repaired cells are routed again with detours through the
-  child-port column that placement estimates do not see (record 019).
+  of repaired cells are routed again with detours that placement
+  estimates do not see. The worst one runs along the empty gcell row
+  between the core's south edge and the pins, on met1 and met3 (record
+  019); closing those layers in the margin rows is the next change.
 - Clock pin slew at the typical corner: 503 pins over 150 ps in p17. The
   ECO stage's leaf split left 8 pins over (193.0 ps) in p17_eco3, on the
   two leaves that a clock gate feeds, which it leaves alone.
+- Port registers: 0.501 ns from the clock mean in p17 and 0.998 ns in
+  p18cap (88 of 662, `u_req_ingress` early), against 0.5 ns. The ECO
+  stage gives an early leaf one buffer, about 0.15 ns.
 - Hold after an ECO round: -0.016 ns at ff on 13 endpoints in p17_eco3
   (`u_stripe_lock/iss_lock_holder` to a parent bank), though the round
   repairs hold with 0.1 ns of margin.
