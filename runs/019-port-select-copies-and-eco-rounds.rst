@@ -62,7 +62,8 @@ to 17 minutes with about two of the eight threads busy, and the markers
 after pass 20, 148 of them, lay in the child-port column (x 1,670 to
 1,820 um, y 50 to 140 um) on nets of ``u_child_issue``, where the
 per-port muxes now stand. The route had 56 markers after pass 28 and
-20 after pass 46, with no routed database written yet.
+20 after pass 46. Pass 47 had run for 27 minutes, at 13 markers, when
+the build was stopped, so p18 wrote no routed database.
 
 Capped route of p18 (p18cap)
 ----------------------------
@@ -75,7 +76,12 @@ clocks, electrical, routing, antenna, power, ir, equiv``), from the
 project's folder. The route repeated p18's passes exactly and ended at
 3,134 markers after 59 minutes, so the figures stand for the design of
 commit 964f393 with the caveat that the last passes of a clean route
-move some wires.
+move some wires. The run ended::
+
+    SIGNOFF FAIL raid_engine (not signed off): 5 passed; failed: routing; open: antenna, slack, clocks, electrical
+
+Routing fails on the router's markers. Equivalence, parasitics,
+corners, power (144.9 mW on the workload run) and IR drop pass.
 
 ============  =====================================  =====================================
 Check         p17 (clean route)                      p18cap (3,134 markers)

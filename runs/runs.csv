@@ -92,4 +92,4 @@ p17_eco3,9fe535e (ECO stage on p17),ECO round on sign-off's parasitics with cloc
 p17_eco4,c2f4dc5 (ECO stage on p17; ECO_SETUP_REPAIR=0),ECO round as p17_eco3 without setup repair; sign-off,-1.289,-11.890,-0.045,,0,51761,764060,019
 p17_eco5,bfdd545 (ECO stage on p17; ECO_CLOSE_MARGINS=1),ECO round as p17_eco3 with margin rows closed; the adjustment changed no resource and the route repeated p17_eco3's (stopped),,,,,184 (router; pass 11),,,019
 p18cap,964f393 (global route of p18),detailed route capped at 9 passes and sign-off timing-side checks,-0.381,-3.985,0.025,,3134 (router),51341,,019
-p18,964f393,global route (make signoff); detailed route at 20 markers after pass 46,-0.141,-1.900,,1132,20 (router; pass 46),51341,,019
+p18,964f393,global route (make signoff); detailed route stopped at 20 markers after pass 46,-0.141,-1.900,,1132,20 (router; pass 46),51341,,019

@@ -45,7 +45,8 @@ selects its source set on its own copy of `buffered`. Build p18, a
 against +0.484, -0.044 and -0.508 ns in p17, and 22 endpoints (-1.9 ns)
 short after global routing instead of 197 (-46.0 ns). Its global-route
 overflow rose to 1,132 cells, in the child-port column, and its detailed
-route needed 11 to 17 minutes a pass from pass 19. A copy of its
+route needed 11 to 17 minutes a pass from pass 19 and was stopped at 20
+markers after pass 46, with no routed database. A copy of its
 global-route database routed with passes 0 to 8 only (p18cap, 3,134
 markers) read setup -0.381 ns at sign-off (28 endpoints, -3.985 ns)
 against p17's -0.528 ns, hold met, clock pin slew 588.7 ps (724 pins)
@@ -143,13 +144,15 @@ stage figures from the runs named.
 - Detailed routing of p18: 1,132 cells of global-route overflow (p17:
   884), in the child-port column of the south band, where the select
   copies added logic. Its route ran 11 to 17 minutes a pass on a few
-  workers from pass 19 and still had 148 markers after pass 20.
+  workers from pass 19 and was stopped at 20 markers after pass 46.
 - ECO rounds lose setup: every round so far (p16_eco, p17_eco3,
   p17_eco4) ended 0.3 to 0.8 ns worse than its source, because the nets
   of repaired cells are routed again with detours that placement
   estimates do not see. The worst one runs along the empty gcell row
   between the core's south edge and the pins, on met1 and met3 (record
-  019); closing those layers in the margin rows is the next change.
+  019). Closing those layers in the margin rows is the next change; a
+  first try with a region adjustment changed no routing resource
+  (p17_eco5) and was reverted.
 - Clock pin slew at the typical corner: 503 pins over 150 ps in p17. The
   ECO stage's leaf split left 8 pins over (193.0 ps) in p17_eco3, on the
   two leaves that a clock gate feeds, which it leaves alone.
