@@ -93,3 +93,8 @@ p17_eco4,c2f4dc5 (ECO stage on p17; ECO_SETUP_REPAIR=0),ECO round as p17_eco3 wi
 p17_eco5,bfdd545 (ECO stage on p17; ECO_CLOSE_MARGINS=1),ECO round as p17_eco3 with margin rows closed; the adjustment changed no resource and the route repeated p17_eco3's (stopped),,,,,184 (router; pass 11),,,019
 p18cap,964f393 (global route of p18),detailed route capped at 9 passes and sign-off timing-side checks,-0.381,-3.985,0.025,,3134 (router),51341,,019
 p18,964f393,global route (make signoff); detailed route stopped at 20 markers after pass 46,-0.141,-1.900,,1132,20 (router; pass 46),51341,,019
+p18r,964f393 (global route of p18),detailed route of p18's global route again; repeated p18's markers pass for pass (stopped after pass 11),,,,,771 (router; pass 11),,,020
+e1,7bb0ef8 with cell padding of one site,global route and repair (4 threads),-0.992,-136.84,,594,,52538,,020
+e3,7bb0ef8 with REMOVE_ABC_BUFFERS=1,global route and repair (4 threads),-1.759,-224.36,,756,,51201,,020
+e5,7bb0ef8 with padding and REMOVE_ABC_BUFFERS=1,clock tree (stopped at -0.885 ns),-0.885,,,,,,,020
+e6,5b18efa (4 threads),global route and repair,-0.012,-0.01,,519,,50663,,020
