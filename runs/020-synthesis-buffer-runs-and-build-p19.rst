@@ -81,6 +81,16 @@ child-port column in serial runs. The change is commit 5b18efa.
 3,646 buffers of the design in a scratch session, so the script calls
 the resizer's command with the instances.
 
+A fifth trial, e7, ran e6's flow with the delay cells barred while
+setup is repaired (at placement, after the tree and after global
+routing) and allowed for hold repair. It left +0.556, -0.056 and
+-0.051 ns at the three exits, with the core clock group at 0.00 ns,
+TNS -1.17 ns, overflow 529 and 2,537 hold buffers against e6's 2,339.
+Twenty-six synthesis buffers were still delay cells after global
+routing, so repair steps other than the three setup repairs resize
+them too. The trial did not better e6 after global routing and was not
+taken into the flow.
+
 The tree database of e6 (4 threads) and that of p19 (8 threads) have
 the same SHA-1, so the flow up to the tree does not depend on the
 thread count.

@@ -98,3 +98,4 @@ e1,7bb0ef8 with cell padding of one site,global route and repair (4 threads),-0.
 e3,7bb0ef8 with REMOVE_ABC_BUFFERS=1,global route and repair (4 threads),-1.759,-224.36,,756,,51201,,020
 e5,7bb0ef8 with padding and REMOVE_ABC_BUFFERS=1,clock tree (stopped at -0.885 ns),-0.885,,,,,,,020
 e6,5b18efa (4 threads),global route and repair,-0.012,-0.01,,519,,50663,,020
+e7,5b18efa with delay cells barred from setup repair (4 threads),global route and repair,-0.051,-1.17,,529,,50841,,020
