@@ -105,3 +105,74 @@ and at the same pace, about 8 minutes a pass, so the slow passes of
 p18 came from its layout and not from the load of other runs. It was
 stopped after pass 11, since p18 had needed 46 passes and four and a
 half hours to reach 20 markers.
+
+Build p19
+---------
+
+``STAGE_MARGIN_MEASURE=1 make signoff THREADS=8`` ran on a fresh clone
+of commit 5b18efa, whose RTL is that of commit 964f393. Its stages up
+to the tree matched e6 exactly. Synthesis to the end of global routing
+took 24 minutes. The table compares it with p17 and p18.
+
+=================================  ==============  ==============  ==============
+Figure                             p17 (040f733)   p18 (964f393)   p19 (5b18efa)
+=================================  ==============  ==============  ==============
+setup after placement              +0.484 ns       +0.533 ns       +0.441 ns
+setup after the tree               -0.044 ns       -0.232 ns       +0.003 ns
+setup after global routing         -0.508 ns       -0.141 ns       -0.012 ns
+global-route overflow              884             1,132           519
+markers after pass 5               5,665           6,110           3,534
+markers after pass 15              287             382             71
+detailed route                     clean after     20 markers      clean after
+                                   52 passes,      after 46        40 passes,
+                                   2 h 54 min      passes          1 h 35 min
+placed cells after placement       43,259 (p3)     45,039          44,723
+placed cells after global routing  51,286          51,341          50,663
+antenna diodes                     12,207          11,750          12,715
+=================================  ==============  ==============  ==============
+
+The overflow left after global routing lay on met2 and met3 (172 and
+188 routing cells) and the router's last markers were again in the
+child-port column (x 1,500 to 1,750 um), where 1,422 of the 3,534
+markers after pass 5 lay. The picture shows the routed base of p19.
+
+.. image:: 020-route-p19.png
+   :width: 640
+
+Sign-off of p19's routed base
+-----------------------------
+
+The base (``6_final.odb`` of variant ``base``, before the ECO round)
+was signed off from the project's folder with
+``signoff run signoff/raid_engine.toml -D variant=p19``::
+
+    SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The table compares it with the last complete build before it.
+
+=============  =====================================  =====================================
+Check          p17 (040f733)                          p19 base (5b18efa)
+=============  =====================================  =====================================
+setup, ss      -0.528 ns, 27 endpoints, -3.456 ns     -0.119 ns, 2 endpoints, -0.150 ns
+hold           +0.009 ns at ff                        +0.031 ns at ff
+clock slew     1,038.2 ps, 503 pins                   674.7 ps, 704 pins
+port skew      0.501 ns, 1 of 658                     0.792 ns, 174 of 662
+slew, ss       728 pins                               728 pins
+capacitance    90 pins                                84 pins
+antenna        302 nets                               227 nets
+routing, DRC   clean                                  clean
+LVS            clean                                  clean
+power          145.04 mW                              144.4 mW
+IR drop        0.42%                                  0.42%
+=============  =====================================  =====================================
+
+The worst setup path is now the lane data of the buffer's head set to
+a port register, ``u_child_issue/head_lanes[96]`` to ``cmd1_data[6]``,
+short by 0.119 ns, and only one other endpoint misses. The clock tree
+is the larger open item. Sign-off reports a clock skew of 1.949 ns at
+ss, the port registers lie up to 0.792 ns before the mean, and the
+flow needed 2,339 hold buffers. Before the hold repair of
+e6 (the same tree), the worst hold paths at ff were plain register
+copies between gated subtrees, such as ``u_req_ingress/main_fields[72]``
+to ``u_geometry/stage1_length[12]`` at -0.252 ns, whose capture clock
+arrived 0.68 ns after the launch clock.
