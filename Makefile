@@ -12,7 +12,7 @@ RESULTS    := build/flow/results/sky130hd/raid_engine/base
 # CI checks: the lock, the sources, the testbench and its mutants
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: all test bench early model signoff checks clean
+.PHONY: all test bench early model signoff eco-signoff checks clean
 
 all: place
 
@@ -36,21 +36,27 @@ early:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The routed base is extracted by the command, the ECO stage repairs it on
-# those parasitics, and the repaired variant gets every check of the
-# command and the project's own scripts. A failure of either is the next
-# work. The antenna rounds of the ECO stage stay off until they no longer
-# restart the detailed route (record 017).
-SIGNOFF_VARIANT := base_eco
-SIGNOFF_RESULTS := build/flow/results/sky130hd/raid_engine/$(SIGNOFF_VARIANT)
-ECO_PARASITICS  := build/signoff/base_parasitics
-
+# The routed base gets every check of the command and the project's own
+# scripts, and a failure of either is the next work. The ECO round on
+# sign-off's parasitics left run p19 at -1.369 ns of setup and -1.022 ns
+# of hold at ss, against the base's -0.119 ns and +0.246 ns (record 020),
+# so it runs apart from the sign-off build (eco-signoff) until its
+# rerouted nets and split clock leaves stop losing timing. Its antenna rounds stay
+# off, since they restart the detailed route (record 017).
 signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) checks NETLIST=$(abspath $(RESULTS))/6_final.odb || status=1; exit $$status
+
+ECO_VARIANT_SIGNED := base_eco
+ECO_RESULTS_SIGNED := build/flow/results/sky130hd/raid_engine/$(ECO_VARIANT_SIGNED)
+ECO_PARASITICS     := build/signoff/base_parasitics
+
+eco-signoff: final
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
 	$(MAKE) -f flow/flow.mk eco-final FLOW_THREADS=$(THREADS) ECO_ANTENNA_ROUNDS=0 \
 	  ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics
-	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS); status=$$?; \
-	  $(MAKE) checks NETLIST=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT_SIGNED) -j $(THREADS) --out build/signoff/$(ECO_VARIANT_SIGNED); status=$$?; \
+	  $(MAKE) checks NETLIST=$(abspath $(ECO_RESULTS_SIGNED))/6_final.odb || status=1; exit $$status
 
 checks: scan-shift scan-shift-test xcheck-rtl xcheck-netlist xcheck-test correlation
 

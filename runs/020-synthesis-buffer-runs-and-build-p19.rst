@@ -176,3 +176,61 @@ e6 (the same tree), the worst hold paths at ff were plain register
 copies between gated subtrees, such as ``u_req_ingress/main_fields[72]``
 to ``u_geometry/stage1_length[12]`` at -0.252 ns, whose capture clock
 arrived 0.68 ns after the launch clock.
+
+The project's own checks ran on the same base (``make checks`` with
+``NETLIST`` and ``RESULTS`` on it, in a scratch clone of the project):
+
+===========================  ==============================================================
+Check                        Result on p19's base
+===========================  ==============================================================
+scan shift                   pass on all eight chains (seven of 1,859 to 1,864 flops, one
+                             of 314); both broken copies fail
+four-state reset (Icarus)    pass on the RTL and the netlist; both broken netlists fail
+correlation, paths           fails: worst +11.25% at ``u_stripe_lock/u_wait_list/held_way1[1]``,
+                             mean +4.35%, 63.6% of the 500 within 5%
+correlation, long nets       passes: +4.56% (76.64 fF estimated, 73.30 fF extracted,
+                             9,869 nets)
+RC fit                       within 3.4% of ``flow/rc_table.csv`` (met4 capacitance),
+                             residual 9.27% in capacitance
+===========================  ==============================================================
+
+ECO round of p19 (base_eco)
+---------------------------
+
+``make signoff`` of commit 5b18efa went on to the ECO stage on the
+base with sign-off's parasitics, at 8 threads::
+
+    eco: before setup  -0.119 ns tns    -0.215 ns  hold   0.043 ns tns     0.000 ns  slew   728  cap    84
+    clock_leaves: 88 slow leaves, 85 split, 3 left, 139 leaf buffers added
+    clock_leaves: core_clk mean 5.787 ns, 662 port registers, earliest -0.816 ns from the mean, 174 earlier than 0.40 ns, 18 buffers added
+    eco: 409 cells added, 53 resized, 63325 locked
+    eco: 20 cells moved, wires of 953 changed nets removed
+    eco: after  setup  -1.058 ns tns    -6.362 ns  hold  -0.727 ns tns    -4.660 ns  slew    89  cap    14  drt      0  antenna   241
+
+Its route was clean after 27 passes. Sign-off of the round:
+
+=============  =====================================  =====================================
+Check          p19 base                               p19 base_eco
+=============  =====================================  =====================================
+setup, ss      -0.119 ns, 2 endpoints, -0.150 ns      -1.369 ns, 54 endpoints, -20.47 ns
+hold, ss       +0.246 ns                              -1.022 ns, 10 endpoints
+hold, ff       +0.031 ns                              -0.372 ns, 35 endpoints
+clock slew     674.7 ps, 704 pins                     1,183.3 ps, 63 pins
+port skew      0.792 ns, 174 of 662                   0.913 ns, 183 of 662
+slew, ss       728 pins                               165 pins
+capacitance    84 pins                                18 pins
+antenna        227 nets                               241 nets
+routing        clean                                  clean
+=============  =====================================  =====================================
+
+The split cleared most slow clock pins but left 63 at up to 1,183.3 ps
+on one split leaf of parent bank 3 (``s2_mask[1]``), and the hold
+misses run from ``s1_mask[6]`` to ``s2_mask[6]`` of the same bank, on
+the scan input. The worst setup path is the base's, from
+``head_lanes[98]`` to ``cmd1_data[6]``, 1.25 ns worse after its nets
+were routed again. After the round the farthest port register is a
+late one (``port_valid[2]``, 0.913 ns after the mean), where the
+base's was early. The round is
+worse than its source in setup, hold, clock skew and antennas, so from
+the commit after this record ``make signoff`` signs off the base, and
+the round runs as ``make eco-signoff`` until it is repaired.

@@ -100,3 +100,4 @@ e5,7bb0ef8 with padding and REMOVE_ABC_BUFFERS=1,clock tree (stopped at -0.885 n
 e6,5b18efa (4 threads),global route and repair,-0.012,-0.01,,519,,50663,,020
 e7,5b18efa with delay cells barred from setup repair (4 threads),global route and repair,-0.051,-1.17,,529,,50841,,020
 p19,5b18efa,routed base; sign-off (variant p19),-0.119,-0.150,0.031,519,0,50663,757802,020
+p19_eco,5b18efa (ECO stage on p19),ECO round on sign-off's parasitics with clock-leaf split and port-register step; sign-off,-1.369,-20.47,-1.022,,0,,,020

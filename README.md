@@ -9,62 +9,62 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block, so flat timing is the block's own.
 The specification is in `doc/`.
 
-<img src="runs/018-route-p17.png" width="450" alt="routed raid_engine, run p17">
+<img src="runs/020-route-p19.png" width="450" alt="routed raid_engine, run p19">
 
-The picture shows run p17 after its detailed route: macro rows in the
+The picture shows the routed base of run p19: macro rows in the
 middle (map and lock way 1 north, parent banks and lock way 0 south),
 the fabric logic along the south edge, and the child-port wiring in the
 south band.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run p17
-(record 018), `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on a fresh
-clone of commit 040f733, unless another run is named. Record 019 covers
-the runs that followed it.
+The block is **not signed off**. The figures below come from run p19
+(record 020), `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on a fresh
+clone of commit 5b18efa, whose RTL is that of commit 964f393, unless
+another run is named.
 
-Run p17 is the last complete `make signoff` build. Its detailed route
-was clean after 52 passes (2 h 54 min at 8 threads), and its sign-off
-ended:
+p19 is the first complete build of the present RTL. Commit 5b18efa takes
+the serial synthesis buffer runs off the twelve register fanouts of more
+than 100 loads before placement repair, which buffers them by location.
+One such run, eight buffers long, was the worst path of p18 (record 020).
+Against p18, global-route overflow fell from 1,132 to 519 routing cells
+and the stage exits rose to +0.441, +0.003 and -0.012 ns after
+placement, the tree and global routing. The detailed route was clean
+after 40 passes (1 h 35 min at 8 threads), where p18 still had 20
+markers after 46.
 
-    SIGNOFF FAIL raid_engine (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+The routed base of p19, before the ECO round, was signed off from the
+project's folder (`signoff run signoff/raid_engine.toml -D variant=p19`):
 
-Routing, DRC and LVS found nothing and failed only on stale pending rows,
-since removed. Setup misses by 0.528 ns at ss_100C_1v60 on 27 endpoints,
-from the child-issue select `buffered` to the child-port output
-registers, and hold is met at every corner. Clock pin slew, the port
-registers' distance from the clock mean, slew and capacitance after
-routing, and antennas are open (`signoff/pending`). The scan shift and
-four-state checks pass on p17's database, and the path correlation
-misses.
+    SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-Commit 964f393 changes the RTL for that setup path: each child port now
-selects its source set on its own copy of `buffered`. Build p18, a
-`make signoff` of that commit on a fresh clone, left +0.533, -0.232 and
--0.141 ns at the exits of placement, the tree and global routing,
-against +0.484, -0.044 and -0.508 ns in p17, and 22 endpoints (-1.9 ns)
-short after global routing instead of 197 (-46.0 ns). Its global-route
-overflow rose to 1,132 cells, in the child-port column, and its detailed
-route needed 11 to 17 minutes a pass from pass 19 and was stopped at 20
-markers after pass 46, with no routed database. A copy of its
-global-route database routed with passes 0 to 8 only (p18cap, 3,134
-markers) read setup -0.381 ns at sign-off (28 endpoints, -3.985 ns)
-against p17's -0.528 ns, hold met, clock pin slew 588.7 ps (724 pins)
-and the port registers 0.998 ns from the clock mean (88 of 662). The
-worst path now starts at a select copy, whose buffer tree holds two hold
-delay cells (1.8 ns).
+Routing, DRC and LVS are clean. Setup misses by 0.119 ns at
+ss_100C_1v60 on 2 of 27,302 endpoints (-0.150 ns in all), from
+`u_child_issue/head_lanes[96]` to `cmd1_data[6]`. Hold is met in both
+modes at every corner (+0.031 ns at ff_n40C_1v95). Clock pin slew
+(674.7 ps, 704 pins over 150 ps), the port registers' distance from the
+clock mean (0.792 ns, 174 of 662), slew and capacitance (728 and 84
+pins at ss) and antennas (227 nets) are open (`signoff/pending`).
 
-The ECO stage now reads sign-off's SPEF without losing it after the leaf
-split (commit 90a8adc), and gives port registers more than 0.40 ns before
-the clock mean a clock buffer (commit 9fe535e). Two rounds on p17 show
-what it does. In p17_eco3 (the stage as `make signoff` runs it) the
-clock pins over 150 ps fell from 503 to 8 (193.0 ps), the port registers
-came within 0.409 ns of the mean, slew and capacitance fell from 728 and
-90 pins to 137 and 15, and routing, DRC and LVS stayed clean. Setup fell
-to -1.205 ns on the same path, and hold missed by 0.016 ns at ff on 13
-endpoints. p17_eco4, without the setup repair, read -1.289 ns, so the
-loss comes from the rerouting of repaired nets through the child-port
-column, not from the setup repair.
+The build then ran the ECO stage on that base with sign-off's
+parasitics (variant `base_eco`), as `make signoff` did at commit
+5b18efa. The round split 85 slow clock leaves, buffered 18 early port
+registers and repaired slew, capacitance and hold, which left 165 slew
+and 18 capacitance pins. Its sign-off read setup -1.369 ns (54
+endpoints) and hold -1.022 ns at ss and -0.372 ns at ff, on parent-bank
+registers behind a split leaf whose clock pins reach 1,183.3 ps, and the
+port registers 0.913 ns from the mean. The base is therefore the best
+routed database and the one handed over (`make views`), and since
+the following commit `make signoff` signs off the base and
+`make eco-signoff` runs the round apart. The stage margins were also
+set from p19 after it ran (0.555 to 0.560 ns at placement, where the
+margin is also the placement repair's setup margin), so a new build of
+the present commit will not repeat p19 exactly.
+
+Earlier builds are in records 018 and 019: p17 (commit 040f733, the RTL
+before commit 964f393) was the last complete build before p19, with
+setup -0.528 ns at sign-off, and p18 (commit 964f393) was stopped in its
+detailed route.
 
 ### RTL freeze
 
@@ -74,17 +74,18 @@ named in its commit. Commits 741d4cc, 6a29cea, baef04b, 39b85df and
 67e9c65 changed `child_issue`, `wait_list`, `stripe_lock` and `splitter`
 after it, each for a setup path of run p8 or of a later trial (record
 015), and commit 964f393 changed `child_issue` for the worst setup path
-of p17's sign-off (record 019). The table gives the design's size at
-freeze and in build p18 (commit 964f393), whose floorplan was sized from
-the larger synthesised area of p17.
+of p17's sign-off (record 019). Commit 5b18efa changed only the flow.
+The table gives the design's size at freeze and in build p19 (commit
+5b18efa, the RTL of commit 964f393), whose floorplan was sized from the
+larger synthesised area of p17.
 
-| Figure | At freeze (d220da9) | Now (p18, 964f393) |
+| Figure | At freeze (d220da9) | Now (p19, 5b18efa) |
 |---|---|---|
 | `WAIT_ENTRIES` | 8 | 8 |
-| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 41,893 (13,342 registers); p17 42,197 |
-| Placed cells after placement | 43,259 (p3) | 45,039 |
-| Placed cells after the tree | 48,691 (p7) | 50,493 |
-| Placed cells after routing | 50,180 besides taps and fill (p8) | 51,341 besides taps, fill and 11,750 antenna diodes (p18cap, route capped at 9 passes) |
+| Synthesised cells | 40,585 (37,334 logic cells, 12,344 registers), run r3 v3 | 41,893 (13,342 registers) |
+| Placed cells after placement | 43,259 (p3) | 44,723 |
+| Placed cells after the tree | 48,691 (p7) | 49,968 |
+| Placed cells after routing | 50,180 besides taps and fill (p8) | 50,663 besides taps, fill and 12,715 antenna diodes |
 | Die | 2,985.0 x 1,990.0 um (3:2) | 3,006.0 x 2,004.0 um (3:2) |
 | Core | 2,964.7 x 1,966.56 um | 2,985.9 x 1,982.9 um |
 | Utilisation at the floorplan | 46.08% (cells, taps and macros over the core) | 46.0% |
@@ -96,88 +97,79 @@ counts from the databases of the runs named.
 ### Targets
 
 The table gives each target of the requirements against its measured
-result. Sign-off figures come from run p17 (record 018, commit 040f733),
-stage figures from the runs named.
+result. Sign-off figures come from the routed base of run p19 (record
+020, commit 5b18efa), stage figures from the runs named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function, ten self-checking bench runs | BENCH PASS | pass (RTL and gate level) | `signoff run`, bench and gatesim, p17 |
+| Function, ten self-checking bench runs | BENCH PASS | pass (RTL, synthesised and final netlists) | `signoff run`, bench and gatesim, p19 |
 | Requests per 100 cycles | at least 100 | 100 | bench, `+test=rate` |
 | Burst children per 100 cycles | at least 400 | 400 | bench, `+test=rate` |
 | Sustained children per 100 cycles | at least 200 | 200 | bench, `+test=workload` |
 | RAID-5 sustained children per 100 cycles | at least 200 | 200 | bench, `+test=raid5` |
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
-| Mutants | signoff's bar | pass (96.7%, control 90%) | `signoff run`, mutants, p17 |
-| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage, p17 |
+| Mutants | signoff's bar | pass (96.7%, control 90%) | `signoff run`, mutants, p19 |
+| Coverage, lines and branches | 90% | 100%, 99.8% | `signoff run`, coverage, p19 |
 | Lock models (messages, pipeline) | pass | pass | `make model`, commit 48412d0 |
-| Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p17 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.528 ns extracted (27 endpoints, -3.456 ns). Stage exits of p17: +0.484 ns after placement, -0.044 ns after the tree, -0.508 ns after global routing; of p18 (RTL change 964f393): +0.533, -0.232 and -0.141 ns, and -0.381 ns extracted on its route capped at 9 passes (p18cap) | `signoff run`, records 018 and 019 |
-| Hold 50 ps, fast corner too | met | met in both modes at every corner (+0.009 ns at ff) | `signoff run`, p17 |
-| Slew, capacitance, fanout | Liberty and SDC | 728 slew and 90 capacitance pins over at ss, no repair after routing in this build; 137 and 15 after the ECO round p17_eco3 | `signoff/pending`, record 019 |
-| Port registers from the clock mean | 0.5 ns | 0.501 ns (1 of 658 over); 0.409 ns after the ECO round p17_eco3; 0.998 ns in p18cap | `signoff/pending`, record 019 |
-| Clock pin slew | 150 ps at tt | 1,038.2 ps, 503 of 13,338 pins over; 193.0 ps, 8 pins over after the ECO round p17_eco3; 588.7 ps, 724 pins in p18cap | `signoff/pending`, record 019 |
+| Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p19 |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.119 ns extracted (2 endpoints, -0.150 ns). Stage exits: +0.441 ns after placement, +0.003 ns after the tree, -0.012 ns after global routing | `signoff run`, record 020 |
+| Hold 50 ps, fast corner too | met | met in both modes at every corner (+0.031 ns at ff) | `signoff run`, p19 |
+| Slew, capacitance, fanout | Liberty and SDC | 728 slew and 84 capacitance pins over at ss in the base, which has no repair after routing | `signoff/pending` |
+| Port registers from the clock mean | 0.5 ns | 0.792 ns (174 of 662 over) | `signoff/pending` |
+| Clock pin slew | 150 ps at tt | 674.7 ps, 704 of 13,342 pins over | `signoff/pending` |
 | Outline 3:2 | 3:2 | 3,006.0 x 2,004.0 um | `make check-floorplan` |
-| Starting utilisation | 46% | 46.0% | `flow/floorplan.py`, p17 |
+| Starting utilisation | 46% | 46.0% | `flow/floorplan.py`, p19 |
 | Pin order on the south edge, APB and test north | as specified | pass | `make check-floorplan` |
-| Signals met1 to met4, grid met4 and met5 | as specified | pass | `signoff run`, placement and grid, p17 |
-| Router markers, DRC, LVS | none | none | `signoff run`, routing, drc and lvs, p17 |
-| Antennas | clean | 302 nets | `signoff/pending` |
-| Placed cells | about 35,000 | 51,286 besides taps, fill and 12,207 antenna diodes, and 10 macros | `signoff/pending` |
-| Power (workload, tt) | reported | 145.04 mW, an estimate with the SRAMs' typical views (83.65 mW) | `signoff run`, power, p17 |
-| Static IR drop | 3% per rail | 0.42% (7.57 mV), fed at the met5 strap ends | `signoff run`, ir, p17 |
-| Correlation, 500 worst paths and long nets | 5%, 8% | +11.35% (fails; mean +4.09%), +4.03% (passes) | `make correlation`, p17 |
-| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`); the fit to p17 differs by at most 5.0% (met4 C) | `make rc-fit`, record 018 |
-| Stage margins from measured degradation | set and enforced | 0.555, 0.313 and -0.069 ns for place, cts and grt (run p16); p17 measured 1.012, 0.484 and -0.020 ns | `flow/stage_margins.csv`, record 018 |
-| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all chains of p17 and fails on both broken copies | `make scan-shift scan-shift-test` |
-| No unknown control output after reset (Icarus) | pass | pass on the RTL and on p17's netlist; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
+| Signals met1 to met4, grid met4 and met5 | as specified | pass | `signoff run`, placement and grid, p19 |
+| Router markers, DRC, LVS | none | none | `signoff run`, routing, drc and lvs, p19 |
+| Antennas | clean | 227 nets | `signoff/pending` |
+| Placed cells | about 35,000 | 50,663 besides taps, fill and 12,715 antenna diodes, and 10 macros | `signoff/pending` |
+| Power (workload, tt) | reported | 144.4 mW, an estimate with the SRAMs' typical views (83.6 mW) | `signoff run`, power, p19 |
+| Static IR drop | 3% per rail | 0.42% (7.58 mV), fed at the met5 strap ends | `signoff run`, ir, p19 |
+| Correlation, 500 worst paths and long nets | 5%, 8% | +11.25% (fails; mean +4.35%, 63.6% of the 500 within 5%), +4.56% (passes) | `make correlation`, p19's base |
+| RC table fitted to OpenRCX | fitted | fitted to run r3 v3 (`flow/rc_table.csv`); the fit to p19's base differs by at most 3.4% (met4 C) | `make rc-fit`, record 020 |
+| Stage margins from measured degradation | set and enforced | 0.560, 0.122 and 0.107 ns for place, cts and grt, measured on p19; p19 itself ran with those of p16 (0.555, 0.313 and -0.069 ns) and missed each by 0.119 ns, as its sign-off did | `flow/stage_margins.csv`, record 020 |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains of p19's base (7 x 1,859 to 1,864 flops, 314) and fails on both broken copies | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on the RTL and on p19's netlist; each check fails on its broken input | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
 ## Open items
 
-- Setup: -0.528 ns at sign-off in p17, on paths from the child-issue
-  select `buffered` to the child-port output registers. Commit 964f393
-  gives each port its own copy of the select, and took build p18 from
-  -0.508 to -0.141 ns after global routing, and to -0.381 ns extracted
-  on a route capped at 9 passes (p18cap). Each copy still drives about
-  370 selects through a buffer tree six deep, which the hold repair gave
-  two delay cells (1.8 ns); the hold paths that they serve are not yet
-  traced.
-- Detailed routing of p18: 1,132 cells of global-route overflow (p17:
-  884), in the child-port column of the south band, where the select
-  copies added logic. Its route ran 11 to 17 minutes a pass on a few
-  workers from pass 19 and was stopped at 20 markers after pass 46.
-- ECO rounds lose setup: every round so far (p16_eco, p17_eco3,
-  p17_eco4) ended 0.3 to 0.8 ns worse than its source, because the nets
-  of repaired cells are routed again with detours that placement
-  estimates do not see. The worst one runs along the empty gcell row
-  between the core's south edge and the pins, on met1 and met3 (record
-  019). Closing those layers in the margin rows is the next change; a
-  first try with a region adjustment changed no routing resource
-  (p17_eco5) and was reverted.
-- Clock pin slew at the typical corner: 503 pins over 150 ps in p17. The
-  ECO stage's leaf split left 8 pins over (193.0 ps) in p17_eco3, on the
-  two leaves that a clock gate feeds, which it leaves alone.
-- Port registers: 0.501 ns from the clock mean in p17 and 0.998 ns in
-  p18cap (88 of 662, `u_req_ingress` early), against 0.5 ns. The ECO
-  stage gives an early leaf one buffer, about 0.15 ns.
-- Hold after an ECO round: -0.016 ns at ff on 13 endpoints in p17_eco3
-  (`u_stripe_lock/iss_lock_holder` to a parent bank), though the round
-  repairs hold with 0.1 ns of margin.
-- Slew and capacitance after routing: 728 and 90 pins in p17, 137 and 15
-  after the round p17_eco3, where a few rerouted nets came back far
-  longer (422.1 fF against 339.7 fF).
-- Antennas: about 300 nets after each detailed route, left over from the
-  repair on the global routes. The antenna round of the ECO stage moves no
-  cell and now clears worker-edge wires first, but its route restarts
-  from about 31,000 markers and still had 2 after 46 passes and 2 h 34 min
-  (p16_eco2), so `make signoff` runs the stage without it.
-- Path delay correlation +11.35% against 5% (p17). Net capacitance
-  passes.
+- Setup: -0.119 ns at sign-off in the base of p19, on 2 endpoints from
+  the head set's lane data to the child-port output registers
+  (`head_lanes[96]` to `cmd1_data[6]`).
+- Clock tree: sign-off reports 1.949 ns of clock skew at ss in p19's
+  base. Clock pin slew at the typical corner is 674.7 ps (704 pins over
+  150 ps), the port registers lie up to 0.792 ns before the clock mean
+  (174 of 662, `u_req_ingress` early) against 0.5 ns, and the hold
+  repair needed 2,339 delay cells, mostly on plain register copies
+  between gated subtrees whose clocks differ by up to 0.68 ns at ff. The
+  ECO stage splits slow leaves and gives early port registers one
+  buffer (about 0.15 ns).
+- ECO rounds lose setup: every round on p16 and p17 ended 0.3 to 0.8 ns
+  worse than its source, because the nets of repaired cells are routed
+  again with detours that placement estimates do not see. The worst one
+  runs along the empty gcell row between the core's south edge and the
+  pins, on met1 and met3 (record 019). A region adjustment for those
+  rows changed no routing resource (p17_eco5) and was reverted. On p19
+  the round lost 1.25 ns of setup and 1.27 ns of hold at ss, the hold
+  on parent-bank registers behind a split clock leaf, so `make signoff`
+  no longer runs it.
+- Slew and capacitance after routing: 728 and 84 pins at ss in p19's
+  base, which has no repair after detailed routing.
+- Antennas: 227 nets in p19's base, left over from the repair on the
+  global routes. The antenna round of the ECO stage restarts its route
+  from about 31,000 markers (p16_eco2), so `make signoff` runs the stage
+  without it.
+- Synthesis buffers that setup repair resizes into delay cells: 37 in
+  p19's global-route database besides the hold buffers. Barring delay
+  cells from the setup repairs (trial e7) left 26 and did not better
+  the route exit (record 020).
+- Path delay correlation +11.25% against 5% on p19 (mean +4.35%). Net
+  capacitance passes.
 - The stage margin of placement is also the setup margin of the
-  placement repair, so a new margin changes the next build. The margins
-  measured on p17 (1.012, 0.484 and -0.020 ns) are not yet in
-  `flow/stage_margins.csv`, and p18, whose stage exits differ, has no
-  clean sign-off to measure against. The flow stops at a missed stage margin unless
-  `STAGE_MARGIN_MEASURE=1` is set.
+  placement repair, so the margins measured on p19 (commit after
+  5b18efa) change the next build. The flow stops at a missed stage
+  margin unless `STAGE_MARGIN_MEASURE=1` is set.
 - runs/signoff.csv is not recorded.
 - The placed count is well over the 35,000 planned with `WAIT_ENTRIES` at
   its least value of 8.
@@ -216,7 +208,8 @@ on the placed database.
 |---|---|
 | `make place` | platform, synthesis, scan swap, floorplan and placement |
 | `make final` | through the clock tree and routing to `6_final.odb` and GDS |
-| `make signoff` | `make final`, the ECO stage on sign-off's parasitics (variant `base_eco`), then every sign-off check and the project's own checks on it |
+| `make signoff` | `make final`, then every sign-off check and the project's own checks on the routed base |
+| `make eco-signoff` | `make final`, the ECO stage on sign-off's parasitics (variant `base_eco`), then every sign-off check and the project's own checks on it |
 | `make checks` | scan shift and four-state reset simulations on the final netlist, and the correlation |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC of the final block in `build/views` |
 | `make rc-fit` | per-layer unit R and C fitted to OpenRCX extraction of the final database |
