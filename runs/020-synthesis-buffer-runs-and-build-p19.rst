@@ -207,7 +207,12 @@ base with sign-off's parasitics, at 8 threads::
     eco: 20 cells moved, wires of 953 changed nets removed
     eco: after  setup  -1.058 ns tns    -6.362 ns  hold  -0.727 ns tns    -4.660 ns  slew    89  cap    14  drt      0  antenna   241
 
-Its route was clean after 27 passes. Sign-off of the round:
+Its route was clean after 27 passes. Sign-off of the round, as the
+build ran it, ended::
+
+    SIGNOFF OPEN raid_engine (not signed off): 24 passed; open: antenna, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The table compares it with the base.
 
 =============  =====================================  =====================================
 Check          p19 base                               p19 base_eco
