@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# floorplan.py    die, macros and pins from the synthesised netlist
+# floorplan.py    macros and pins in the fixed outline
 # ============================================================================
 #
 # openroad -python -exit flow/floorplan.py --db 1_synth.odb --out FOLDER
@@ -17,12 +17,21 @@ import sys
 import odb
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline is fixed at RTL freeze (run p19) and no longer follows the netlist.
+DIE  = (0.0, 0.0, 3006.0, 2004.0)
+CORE = (10.12, 10.88, 2995.98, 1993.76)
+
+ASPECT            = 1.5             # die width over height
+UTILISATION       = 0.46            # cells, taps and macros over the core at freeze
+UTILISATION_RANGE = (0.40, 0.52)    # outside it the design has changed size
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILISATION   = 0.46    # cells, taps and macros over the core
-ASPECT        = 1.5     # die width over height
-CORE_MARGIN   = 10.0    # die edge to core edge, um
 TAP_PITCH     = 28.0    # tapcell -distance 14 puts one tap in each row every 28 um
 EDGE_KEEPOUT  = 30.0    # least space between a macro and the core's west or east edge
 GAP_LEAST     = 45.0    # least space between two macros in a row
@@ -176,15 +185,19 @@ def plan(db, block):
     tap_share = site_width / TAP_PITCH
 
     # Die and core
-    core_area = (cell_area + macro_area * (1 - tap_share)) / (UTILISATION - tap_share)
-    margin = CORE_MARGIN
-    height = (5 * margin + math.sqrt(25 * margin**2 - 6 * (4 * margin**2 - core_area))) / 3
-    height = round(height / 2) * 2
-    width = ASPECT * height
-    core_x0 = snap(margin, site_width, up=True)
-    core_y0 = snap(margin, row_height, up=True)
-    core_x1 = snap(width - margin, site_width, origin=core_x0)
-    core_y1 = snap(height - margin, row_height, origin=core_y0)
+    _, _, width, height = DIE
+    core_x0, core_y0, core_x1, core_y1 = CORE
+    if abs(width / height - ASPECT) > 1e-9:
+        fail(f"the die is {width} x {height} um, not {ASPECT}:1")
+    for name, value, grid, origin in (("x0", core_x0, site_width, 0.0), ("y0", core_y0, row_height, 0.0),
+                                      ("x1", core_x1, site_width, core_x0), ("y1", core_y1, row_height, core_y0)):
+        if abs(snap(value, grid, origin=origin) - value) > 1e-6:
+            fail(f"core {name} at {value} um is off the {grid} um grid")
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    utilisation = (cell_area + macro_area + tap_share * (core_area - macro_area)) / core_area
+    if not UTILISATION_RANGE[0] <= utilisation <= UTILISATION_RANGE[1]:
+        fail(f"starting utilisation {100 * utilisation:.1f}% of the fixed core, outside "
+             f"{100 * UTILISATION_RANGE[0]:.0f}% to {100 * UTILISATION_RANGE[1]:.0f}%, so the design has changed size")
 
     roles = macro_roles(block)
     size = {key: (inst.getMaster().getWidth() / dbu, inst.getMaster().getHeight() / dbu)
@@ -305,8 +318,7 @@ def plan(db, block):
         "core": [core_x0, core_y0, core_x1, core_y1],
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
-        "estimated_utilisation": round((cell_area + macro_area + tap_share * (
-            (core_x1 - core_x0) * (core_y1 - core_y0) - macro_area)) / ((core_x1 - core_x0) * (core_y1 - core_y0)), 4),
+        "estimated_utilisation": round(utilisation, 4),
         "gaps_um": gaps, "edge_um": round(edge, 2),
         "channel": [channel_y0, channel_y1],
         "macros": macros, "blockages": blockages, "pins": pins, "pin_pitch_um": round(pitch, 3),

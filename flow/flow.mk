@@ -203,6 +203,7 @@ check-floorplan-test:
 	fi
 	grep -q "FAIL orientation" $(FLOW_CHECKS)/bad_floorplan.log
 	grep -q "FAIL pin order" $(FLOW_CHECKS)/bad_floorplan.log
+	grep -q "FAIL outline" $(FLOW_CHECKS)/bad_floorplan.log
 	@echo "check-floorplan-test: the bad floorplan was rejected"
 
 flow-ci: global-place

@@ -11,13 +11,16 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 import odb
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+PROJECT_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(PROJECT_ROOT, "flow"))
 import floorplan as plan  # noqa: E402
 
-UTILISATION_TOLERANCE = 0.005
+LIMITS                = os.path.join(PROJECT_ROOT, "signoff", "raid_engine.limits.toml")
+DIE_AREA_GOAL         = "die_area_um2"
 ASPECT_TOLERANCE      = 0.001
 CENTRE_TOLERANCE      = 50.0
 ROUTING_LAYERS        = ("met1", "met4")
@@ -44,26 +47,63 @@ def microns(block, value):
 
 
 # ----------------------------------------------------------------------------
-# Outline and utilisation, at the floorplan
+# Outline and utilisation
 # ----------------------------------------------------------------------------
 
-def check_outline(block):
+def die_area_limit(path):
+    """Upper bound of the die area goal in the sign-off limits, or None."""
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError):
+        return None
+    bounds = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL]
+    return bounds[0] if len(bounds) == 1 and isinstance(bounds[0], (int, float)) else None
+
+
+def outline_problems(block, stage, limit):
     die, core = block.getDieArea(), block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    problems = []
+    found_die = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
+    found_core = [core.xMin(), core.yMin(), core.xMax(), core.yMax()]
+    for name, found, fixed in (("die", found_die, plan.DIE), ("core", found_core, plan.CORE)):
+        if found != [round(value * dbu) for value in fixed]:
+            problems.append(f"{stage} {name} is ({', '.join(f'{v / dbu:.3f}' for v in found)}) um, "
+                            f"not the fixed ({', '.join(f'{v:.3f}' for v in fixed)})")
     width, height = microns(block, die.dx()), microns(block, die.dy())
-    verdict("outline", abs(width / height - plan.ASPECT) <= ASPECT_TOLERANCE,
-            f"die {width:.1f} x {height:.1f} um, ratio {width / height:.4f} (3:2 wanted)")
+    if abs(width / height - plan.ASPECT) > ASPECT_TOLERANCE:
+        problems.append(f"{stage} die ratio is {width / height:.4f}, not 3:2")
+    if limit is not None and width * height > limit:
+        problems.append(f"{stage} die area is {width * height:,.0f} um2, over {limit:,} um2")
+    return problems
+
+
+def check_outline(floorplan_block, placed_block, limits):
+    limit = die_area_limit(limits)
+    problems = [] if limit is not None else [f"no single {DIE_AREA_GOAL} goal with a max in {limits}"]
+    problems += outline_problems(floorplan_block, "floorplan", limit)
+    problems += outline_problems(placed_block, "placed", limit)
+    die = floorplan_block.getDieArea()
+    width, height = microns(floorplan_block, die.dx()), microns(floorplan_block, die.dy())
+    verdict("outline", not problems,
+            "; ".join(problems) if problems else
+            f"die {width:.1f} x {height:.1f} um (3:2), {width * height:,.0f} um2 of at most {limit:,} um2, "
+            f"die and core the fixed outline in both databases")
 
     area = 0.0
-    for inst in block.getInsts():
+    for inst in floorplan_block.getInsts():
         master = inst.getMaster()
         if master.isFiller():
             continue
-        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    core_area = microns(block, core.dx()) * microns(block, core.dy())
+        area += microns(floorplan_block, master.getWidth()) * microns(floorplan_block, master.getHeight())
+    core = floorplan_block.getCoreArea()
+    core_area = microns(floorplan_block, core.dx()) * microns(floorplan_block, core.dy())
     utilisation = area / core_area
-    verdict("utilisation", abs(utilisation - plan.UTILISATION) <= UTILISATION_TOLERANCE,
+    least, most = plan.UTILISATION_RANGE
+    verdict("utilisation", least <= utilisation <= most,
             f"{100 * utilisation:.2f}% of the core at the floorplan (cells, taps and macros; "
-            f"{100 * plan.UTILISATION:.0f}% wanted)")
+            f"{100 * least:.0f}% to {100 * most:.0f}% wanted, {100 * plan.UTILISATION:.0f}% at freeze)")
 
 
 # ----------------------------------------------------------------------------
@@ -362,16 +402,17 @@ def main():
     parser.add_argument("--floorplan", required=True, help="database at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="database after placement")
     parser.add_argument("--config", required=True, help="ORFS configuration")
+    parser.add_argument("--limits", default=LIMITS, help="sign-off limits with the die area goal")
     args = parser.parse_args()
-    for path in (args.floorplan, args.placed, args.config):
+    for path in (args.floorplan, args.placed, args.config, args.limits):
         if not os.path.exists(path):
             print(f"FAIL inputs: {path} is missing")
             sys.exit(1)
 
     _, floorplan_block = open_block(args.floorplan)
-    check_outline(floorplan_block)
-
     _, block = open_block(args.placed)
+    check_outline(floorplan_block, block, args.limits)
+
     check_macros(block)
     check_pins(block)
     check_layers(block, args.config)

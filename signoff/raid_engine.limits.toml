@@ -151,3 +151,11 @@ min    = 200
 [[goal]]
 figure = "bench_first_child_latency_cycles"          # request to first child, no contention
 max    = 14
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                              # 3,006.0 x 2,004.0 um, 3:2 at 46% starting utilisation
+max    = 6024100

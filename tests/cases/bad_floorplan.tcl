@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # FLOW_DB=placed.odb FLOW_OUT=bad.odb openroad -exit tests/cases/bad_floorplan.tcl
-# Mirrors lock way 0, so that its read data faces away from the channel, and
-# swaps the first two host request pins.
+# Mirrors lock way 0, so that its read data faces away from the channel,
+# swaps the first two host request pins and widens the die by 50 um on
+# each side.
 
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
@@ -45,5 +46,14 @@ set valid_shape [pin_shape $valid]
 set ready_shape [pin_shape $ready]
 move_pin $valid $ready_shape
 move_pin $ready $valid_shape
+
+# die widened 50 um each side, past 3:2 and the area goal
+# Both edges move so that clk and rst_n stay at the centre, and the pin
+# order fails on the swap alone.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set wide [odb::Rect]
+$wide init [expr {[$die xMin] - 50 * $dbu}] [$die yMin] [expr {[$die xMax] + 50 * $dbu}] [$die yMax]
+$block setDieArea $wide
 
 write_db $::env(FLOW_OUT)
