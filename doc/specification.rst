@@ -18,11 +18,12 @@ request is completed to the host when the last one has returned. An APB slave
 loads the map and reads the event counters.
 
 The engine is one flat block on sky130hd (sky130_fd_sc_hd cells), closed at
-80 MHz at ss_100C_1v60 with ten SRAM macros and about 35,000 placed standard
-cells. It has no hardened partition, so ``raid_engine`` is the only sign-off
-level. Two clocks are used. ``core_clk`` (port ``clk``, 12.5 ns) runs everything
-but the APB slave, and ``apb_clk`` (port ``pclk``, 20 ns) is asynchronous to
-it. Two modes are signed off: ``func`` and ``shift`` (scan shift at 25 MHz).
+80 MHz at ss_100C_1v60 with ten SRAM macros and about 42,000 standard cells
+after synthesis (section 1.2). It has no hardened partition, so ``raid_engine``
+is the only sign-off level. Two clocks are used. ``core_clk`` (port ``clk``,
+12.5 ns) runs everything but the APB slave, and ``apb_clk`` (port ``pclk``,
+20 ns) is asynchronous to it. Two modes are signed off: ``func`` and ``shift``
+(scan shift at 25 MHz).
 
 The ports, handshakes and register accesses are given in RAID Mapping Engine
 Interface. This document gives the function behind them, the pipeline, the
@@ -32,44 +33,59 @@ memories, the clocks and resets, and the floorplan.
 ---------
 
 Each unit is one module in its own file. The table lists the units in the
-order of the data flow, with the standard-cell estimates used to size the die.
-The estimates are replaced by measured counts at the first synthesis.
+order of the data flow. Their sizes are given in section 1.2.
 
-=================================  =====================================================  ===========
-Unit                               Function                                               Est. cells
-=================================  =====================================================  ===========
-``req_ingress``                    skid buffer, decode, opcode, length and range checks   800
-``map_lookup``                     map read on port 1 of the four map macros              1,500
-``geometry``                       strip number, radix-16 divider, residues, parity,      4,500
+=================================  =====================================================
+Unit                               Function
+=================================  =====================================================
+``req_ingress``                    skid buffer, decode, opcode, length and range checks
+``map_lookup``                     map read on port 1 of the four map macros
+``geometry``                       strip number, radix-16 divider, residues, parity,
                                    children count, lock hash
-``splitter``                       four lanes, strip pieces by modulo-strip arithmetic    5,000
-``stripe_lock``                    two-way hashed lock table, forwarding, releases        2,500
-``wait_list``                      ``WAIT_ENTRIES`` flop entries, age order, key match    6,000
-``child_issue``                    issue buffer of four sets, RAID-5 expansion, four      3,500
+``splitter``                       four lanes, strip pieces by modulo-strip arithmetic
+``stripe_lock``                    two-way hashed lock table, forwarding, releases
+``wait_list``                      ``WAIT_ENTRIES`` flop entries, age order, key match
+``child_issue``                    issue buffer of four sets, RAID-5 expansion, four
                                    child ports
-``cpl_ingress``                    two completion ports, generation check, same-tag       3,500
+``cpl_ingress``                    two completion ports, generation check, same-tag
                                    merge, bank queues
-``parent_table``                   four bank read-modify-write pipelines, allocation      3,000
-``host_cpl``                       completion arbiter, FIFO, host completion port         800
-``apb_regs``, ``cmd_channel``,     APB slave, staging, clock crossing, 16 counters        2,800
+``parent_table``                   four bank read-modify-write pipelines, allocation
+``host_cpl``                       completion arbiter, FIFO, host completion port
+``apb_regs``, ``cmd_channel``,     APB slave, staging, clock crossing, 16 counters
 ``counters``
-``reset_generation``               2-bit reset generation                                 10
-wrappers                           ``sram_256x32``, ``sram_512x32``, ``clock_gate``,      300
+``reset_generation``               2-bit reset generation
+wrappers                           ``sram_256x32``, ``sram_512x32``, ``clock_gate``,
                                    ``sync_2ff``, ``reset_sync``
-=================================  =====================================================  ===========
+=================================  =====================================================
 
 1.2 Sizing Parameter
 --------------------
 
 ``WAIT_ENTRIES`` sets the number of wait-list entries. It may take any value
-from 8 to 24 and is set to 8. An entry costs about 720 cells after synthesis,
-so the parameter moves the count by about 11,500 cells over its range. It was
-set after the first synthesis to bring the placed count nearest 35,000. The
-first synthesis at 16 gave 44,620 cells and at 8 gave 38,779 (ten macros
-included), both above 35,000, so the smallest value was taken. A RAID-5
-write that must wait for its lock holds an entry until its set is sent, and the
-request port stalls while every entry is in use, so the collision throughput
-follows from this value.
+from 8 to 24 and is set to 8, its least value. An entry costs about 720 cells
+after synthesis, so the parameter moves the count by about 11,500 cells over
+its range. A RAID-5 write that must wait for its lock holds an entry until its
+set is sent, and the request port stalls while every entry is in use, so the
+collision throughput follows from this value.
+
+The requirements planned about 35,000 placed standard cells, a figure
+estimated unit by unit before the first synthesis. The first synthesis gave
+44,620 cells at 16 entries and 38,779 at 8 (ten macros included), both above
+the estimate, so the least value was taken. The planned size is now the
+measured count, about 42,000 standard cells after synthesis with
+``WAIT_ENTRIES`` at 8 and every unit at its specified size. The placed count
+is that figure plus the buffers, repair cells and clock-tree cells that the
+flow adds.
+
+The following table sets the estimate of each unit against its count in the
+synthesised netlist of run p19. Cells are standard cells, and the macros are
+counted apart. Registers are the flip-flops among the cells, so clock gates
+count as cells only. The wrappers are counted in their own rows, as in the
+estimates, and the count of a unit leaves out the wrappers instanced in it.
+The table is generated from the hierarchical netlist of synthesis by
+``scripts/unit_sizes.py``.
+
+.. include:: unit_sizes.rst
 
 2. Data Formats
 ===============
