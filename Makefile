@@ -9,8 +9,8 @@ SIGNOFF    ?= signoff
 THREADS    ?= 8
 RESULTS    := build/flow/results/sky130hd/raid_engine/base
 
-# CI checks: the lock, the sources, the testbench and its mutants
-CI_CHECKS  ?= lock,design,bench,mutants
+# CI checks: the lock, the sources, the testbench, its mutants and coverage
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 .PHONY: all test bench early model signoff eco-signoff checks clean
 
