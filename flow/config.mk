@@ -15,6 +15,10 @@ export DESIGN_NICKNAME = raid_engine
 export PLATFORM        = sky130hd
 export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/sky130hd
 
+# Cell library of each timing corner, read by flow/make_platform.py. The
+# first corner's libraries also serve as LIB_FILES.
+LIB_CORNERS = slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 
