@@ -136,18 +136,22 @@ views:
 
 RCX_BUILD ?= build/rc_fit
 RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_TABLE ?= flow/rc_table.csv
 RCX_DB    ?= $(RESULTS)/6_final.odb
 
 .PHONY: rc-fit correlation
 
-# The fitted table is written to the build folder. It replaces
-# flow/rc_table.csv by hand, and the platform is then built again.
+# The fitted table is written to the build folder. It replaces RCX_TABLE by
+# hand, and the platform is then built again. The fast corner's table is
+# fitted with RCX_RULES=...sky130A.min.calibre RCX_TABLE=flow/rc_table_min.csv.
+# RCX_DB must lie in the project or its build folder, because the table's
+# header names it by its place there.
 rc-fit:
 	mkdir -p $(RCX_BUILD)
 	RC_FIT_DB=$(RCX_DB) RC_FIT_RULES=$(RCX_RULES) RC_FIT_OUT=$(RCX_BUILD) \
 	  openroad -no_init -threads $(THREADS) -exit scripts/rc_fit.tcl > $(RCX_BUILD)/rc_fit.log 2>&1 \
 	  || (tail -5 $(RCX_BUILD)/rc_fit.log; exit 1)
-	python3 -B scripts/rc_fit.py --nets $(RCX_BUILD)/rc_fit_nets.tsv --table flow/rc_table.csv \
+	python3 -B scripts/rc_fit.py --nets $(RCX_BUILD)/rc_fit_nets.tsv --table $(RCX_TABLE) \
 	  --out $(RCX_BUILD)/rc_table.csv
 
 # Compares the global-route estimate with the extraction that rc-fit wrote.

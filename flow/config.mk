@@ -19,6 +19,11 @@ export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/sky130hd
 # first corner's libraries also serve as LIB_FILES.
 LIB_CORNERS = slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
+# Unit R and C of each corner, fitted to extraction with the rules that
+# sign-off uses at that corner (max at slow, min at fast). The first
+# corner's table also serves sessions that define no corners.
+RC_TABLES = slow:$(CONFIG_DIR)rc_table.csv fast:$(CONFIG_DIR)rc_table_min.csv
+
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 
