@@ -73,6 +73,7 @@ VIEWS_WORK      := $(VIEWS_OUT)/work
 VIEWS_NAME      := raid_engine
 VIEWS_PLATFORM  := build/platform/sky130hd
 VIEWS_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_TECH_LEF  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEWS_RCX       := slow:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.max.calibre \
                    typical:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.nom.calibre \
                    fast:$(VIEWS_RCX_DIR)/rules.openrcx.sky130A.min.calibre
@@ -82,9 +83,9 @@ VIEWS_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 VIEWS_CORNERS   := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
 VIEWS_CORNER_NAMES := $(foreach pair,$(VIEWS_CORNERS),$(firstword $(subst :, ,$(pair))))
-VIEWS_INPUTS       := $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(foreach pair,$(VIEWS_RCX),$(lastword $(subst :, ,$(pair)))) \
+VIEWS_INPUTS       := $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_TECH_LEF) $(foreach pair,$(VIEWS_RCX),$(lastword $(subst :, ,$(pair)))) \
                       $(VIEWS_SRAM_LIBS) $(foreach pair,$(VIEWS_CORNERS),$(VIEWS_CELL_LIBS)$(lastword $(subst :, ,$(pair))).lib)
-VIEWS_FILES        := $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pg.v \
+VIEWS_FILES        := $(VIEWS_NAME).odb $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pg.v \
                       $(foreach corner,$(VIEWS_CORNER_NAMES),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
                       $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc
 
@@ -93,8 +94,9 @@ VIEWS_OPENROAD = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_NAME=$(VIEWS_
 
 .PHONY: views
 
-# make views    GDS, LEF, Liberty, netlists, SPEF and SDC of the final block
-# in build/views for chip integration (VIEWS_DB and VIEWS_GDS name others)
+# make views    database, GDS, LEF, Liberty, netlists, SPEF and SDC of the
+# final block in build/views for chip integration (VIEWS_DB and VIEWS_GDS
+# name others)
 views:
 	@for input in $(VIEWS_INPUTS); do \
 	  test -s $$input || { echo "views: missing input $$input"; exit 1; }; \
@@ -102,11 +104,12 @@ views:
 	rm -rf $(VIEWS_WORK) $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 	mkdir -p $(VIEWS_WORK)
 
+	cp $(VIEWS_DB) $(VIEWS_OUT)/$(VIEWS_NAME).odb
 	cp $(VIEWS_GDS) $(VIEWS_OUT)/$(VIEWS_NAME).gds
 	cp $(VIEWS_FUNC_SDC) $(VIEWS_OUT)/$(VIEWS_NAME)_func.sdc
 	cp $(VIEWS_SHIFT_SDC) $(VIEWS_OUT)/$(VIEWS_NAME)_shift.sdc
 
-	VIEWS_RCX="$(VIEWS_RCX)" \
+	VIEWS_RCX="$(VIEWS_RCX)" VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
 	  $(VIEWS_OPENROAD) scripts/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/views.log; exit 1)
 	grep "^views:" $(VIEWS_WORK)/views.log
@@ -121,7 +124,8 @@ views:
 	    VIEWS_LIBERTY="$(VIEWS_CELL_LIBS)$${pair#*:}.lib $(VIEWS_SRAM_LIBS)" \
 	    $(VIEWS_OPENROAD) scripts/views_timing.tcl > $(VIEWS_WORK)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/timing_$$corner.log; exit 1; }; \
-	  echo "$$corner: $$(grep '^worst slack' $(VIEWS_WORK)/timing_$$corner.log | paste -sd ';' -)"; \
+	  echo "$$corner, inputs undriven: $$(grep '^worst slack' $(VIEWS_WORK)/timing_$$corner.log | paste -sd ';' -)"; \
+	  grep "^views:" $(VIEWS_WORK)/timing_$$corner.log; \
 	done
 
 	@cd $(VIEWS_OUT) && for view in $(VIEWS_FILES); do \

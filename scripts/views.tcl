@@ -8,29 +8,54 @@ set name  $::env(VIEWS_NAME)
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
 
+proc add_header {path marker lines} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set handle [open $path w]
+  foreach line $lines {
+    puts $handle "$marker $line"
+  }
+  puts -nonewline $handle $text
+  close $handle
+}
+
+set header [list \
+  "$name, from $::env(VIEWS_DB)" \
+  "The Liberty views of this set are estimates, because the SRAM macros" \
+  "have a typical view only (TT 1p8V 25C)." \
+]
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
 # Occupied layers are covered whole, because the cell-level abstract holds
-# about 178,000 well shapes that the top level does not need.
+# about 500,000 well shapes (p19) that the top level does not need.
 write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
-# The top level connects to the block through its met5 straps, so every
-# supply net must leave the abstract as a pin with met5 shapes.
 set handle [open $views/$name.lef]
 set lef [read $handle]
 close $handle
 
+# The top level connects to the block through its met5 straps, so every
+# supply net must leave the abstract as a pin with met5 shapes.
 set supplies 0
+set signals 0
 foreach term [$block getBTerms] {
-  set use [$term getSigType]
-  if {$use ni {POWER GROUND}} continue
-  incr supplies
   set pin_name [$term getName]
-  if {![regexp "\n *PIN $pin_name\n(.*?)\n *END $pin_name\n" $lef -> pin_text]} {
+  set first [string first "\n  PIN $pin_name\n" $lef]
+  set last  [string first "\n  END $pin_name\n" $lef $first]
+  if {$first < 0 || $last < 0} {
     error "$name.lef has no pin $pin_name"
   }
+  set use [$term getSigType]
+  if {$use ni {POWER GROUND}} {
+    incr signals
+    continue
+  }
+  incr supplies
+  set pin_text [string range $lef $first $last]
   if {![regexp "USE $use" $pin_text] || ![regexp {LAYER met5 ;} $pin_text]} {
     error "$name.lef: pin $pin_name is not a $use pin on met5"
   }
@@ -39,6 +64,89 @@ foreach term [$block getBTerms] {
 if {$supplies == 0} {
   error "[$block getName] has no supply pins"
 }
+if {[regexp -all {\n  PIN } $lef] != $signals + $supplies} {
+  error "$name.lef has [regexp -all {\n  PIN } $lef] pins for $signals signal and $supplies supply ports"
+}
+puts "views: $signals signal pins in $name.lef"
+
+# ----------------------------------------------------------------------------
+# Obstructions
+# ----------------------------------------------------------------------------
+
+# The bloated abstract also covers met5 whole, over the supply pins. The
+# met5 obstruction is dropped so that the straps stay reachable and the top
+# level may route between them, once no signal or cell is found on met5.
+set decoder [odb::dbWireDecoder]
+set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                   $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getName] eq "met5"} {
+        error "signal net [$net getName] has a met5 shape"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in $wire_ops} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getName] eq "met5"} {
+      error "signal net [$net getName] is routed on met5"
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "met5"} {
+    error "[$block getName] has a met5 obstruction"
+  }
+}
+foreach inst [$block getInsts] {
+  set placed([[$inst getMaster] getName]) [$inst getMaster]
+}
+foreach master [array names placed] {
+  set boxes [$placed($master) getObstructions]
+  foreach mterm [$placed($master) getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met5"} {
+      error "$master has a met5 shape"
+    }
+  }
+}
+
+if {![regexp {\n  OBS\n.*?\n  END\n} $lef obstructions]} {
+  error "$name.lef has no obstructions"
+}
+foreach layer {met1 met2 met3 met4} {
+  if {![regexp "\n    LAYER $layer ;" $obstructions]} {
+    error "$name.lef has no obstruction on $layer"
+  }
+}
+set kept [regsub {\n    LAYER met5 ;\n(\s+RECT [^\n]*\n)+} $obstructions "\n"]
+if {[regexp {LAYER met5} $kept]} {
+  error "$name.lef: the met5 obstruction was not removed"
+}
+set lef [string map [list $obstructions $kept] $lef]
+
+set handle [open $views/$name.lef w]
+puts -nonewline $handle $lef
+close $handle
+add_header $views/$name.lef # $header
+puts "views: obstructions on [lsort -unique [regexp -all -inline {LAYER \S+} $kept]]"
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -58,6 +166,8 @@ foreach library [[ord::get_db] getLibs] {
 
 write_verilog -remove_cells $physical_only $views/$name.v
 write_verilog -include_pwr_gnd $views/${name}_pg.v
+add_header $views/$name.v // $header
+add_header $views/${name}_pg.v // $header
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -73,6 +183,33 @@ foreach net [$block getNets] {
 }
 if {$unrouted} {
   error "$unrouted signal nets of [$block getName] have no detailed routing"
+}
+
+# The database carries the platform's cut resistances, which for via3 and
+# via4 are about a ninth and a sixty-fifth of the kit's. Sign-off extracts
+# with the kit's nominal values at every corner, so they are set here from
+# the kit's technology LEF.
+set handle [open $::env(VIEWS_TECH_LEF)]
+set layer ""
+set cuts 0
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} continue
+  if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut_layer($layer) 1
+  }
+  if {[info exists cut_layer($layer)] && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "cut layer $layer of [file tail $::env(VIEWS_TECH_LEF)] is not in the database"
+    }
+    puts "views: $layer [format %.4g [$tech_layer getResistance]] ohm in the database, $ohms ohm in the kit"
+    $tech_layer setResistance $ohms
+    incr cuts
+  }
+}
+close $handle
+if {$cuts != 5} {
+  error "[file tail $::env(VIEWS_TECH_LEF)] gave $cuts cut resistances, not 5"
 }
 
 # Each corner is extracted with the kit's rules for its interconnect corner
