@@ -97,11 +97,12 @@ request in cycles of up to four, one child a port, in the port order given in
 RAID Mapping Engine Specification, section 3.6. The children of one cycle are
 offered together, and each stays on its port until the fabric takes it. The
 children of the next cycle, whether of the same request or of another, are
-offered only when every child of the current cycle has been taken. When every
-port takes its child at once, the next cycle's children follow with no idle
-cycle, so the ports carry four children a cycle in bursts. A port whose child
-has been taken while another port still waits shows valid low until the next
-cycle's children are offered.
+offered only when every child of the current cycle has been taken. A cycle
+carries the children of one request only. When every port takes its child at
+once, the next cycle's children follow with no idle cycle, so the ports carry
+four children a cycle in bursts. A port whose child has been taken while
+another port still waits shows valid low until the next cycle's children are
+offered.
 
 In an idle engine the first child of a request is valid after the twelfth
 rising edge from the request's handshake edge, against a limit of 14
@@ -320,9 +321,11 @@ MAP_COMMIT writes STAGE0 to STAGE3 into the entry whose index is in bits 7:0
 of the written data, and it counts one map commit. All four words of the entry
 change at one ``clk`` edge. MAP_READ copies the entry whose index is in bits
 7:0 into READBACK0 to READBACK3. SNAPSHOT copies all sixteen counters at one
-``clk`` edge into COUNT0 to COUNT15. READBACK0 to 3 and COUNT0 to 15 are
-undefined after a reset of either domain until the next MAP_READ or SNAPSHOT
-has ended without an error.
+``clk`` edge into COUNT0 to COUNT15. The staging words and the index are
+copied at the first ``pclk`` edge of the command access, and the next access
+can start only after it has ended, so a STAGE write changes only later
+commits. READBACK0 to 3 and COUNT0 to 15 are undefined after a reset of either
+domain until the next MAP_READ or SNAPSHOT has ended without an error.
 
 5.4 Counters
 ------------
@@ -481,6 +484,14 @@ while an older write waits in its set. Waiting writes of one set are granted
 by age, and no waiter is overtaken without bound. The rules are given in RAID
 Mapping Engine Specification, section 6.
 
+A write can reach its lock decision in the same cycle as the release of
+another write's lock, of its own set or of any other. It is then either
+granted at once or held until the next release of its set, and which of the
+two happens is not specified. The release is never lost. When both writes
+have completed, both stripes are free, so a new write to either is granted at
+once. A write to a third key of a set whose two ways are held never takes a
+way that is still held, even when one of them is released in its cycle.
+
 8.3 Order of Children Across Requests
 -------------------------------------
 
@@ -509,7 +520,15 @@ completion has no effect on an outstanding request with the same tag.
 Two completions of one tag taken in the same cycle, one on each port, are
 merged. The count drops by two, and both statuses and members are applied.
 Completions of one tag in consecutive cycles are applied in turn with no
-loss.
+loss. A completion of another generation is never merged, so a stale
+completion beside a current one of the same tag is dropped and the current one
+is applied alone.
+
+The fabric returns more completions than children only when it breaks
+integration rule 4. If a merged pair takes the count past zero, the request
+completes once and the surplus completion is counted only as a drive
+completion. A surplus completion in any later cycle finds the tag free and is
+counted as a free-tag completion.
 
 8.6 Same Bank
 -------------
@@ -524,9 +543,14 @@ decrements its own context.
 
 The context of a request is written before its first child is offered, so a
 completion can never arrive before its context. A completion for a tag with no
-outstanding request is counted and dropped. If a new request with that tag is
-accepted before the engine has applied the completion, the completion may be
-applied to the new request, and the order is free.
+outstanding request is counted as a free-tag completion and dropped. If a new
+request with that tag is accepted before the engine has applied such a
+completion, the completion may be taken as one of the new request's
+completions instead. The new request then gets its host completion one
+completion early, and its last completion is counted as the free-tag
+completion (unless the last two are merged past zero, section 8.5). Which of
+the two happens is not specified. In both the request gets exactly one host
+completion.
 
 8.8 Map Write Against a Lookup
 ------------------------------
@@ -569,9 +593,89 @@ before an earlier request that has children.
 8.12 Snapshot Against Events
 ----------------------------
 
-A snapshot copies all sixteen counters at one ``clk`` edge, so the sixteen
-values are consistent with each other. An event in the snapshot cycle is
-either counted in the copy or not, and the order is free.
+A snapshot copies all sixteen counters at one ``clk`` edge while the SNAPSHOT
+access waits. The copy holds every transfer on the request, child, drive
+completion and host completion ports made before the setup edge of the access
+(the first ``pclk`` edge with ``psel`` high), and none made after the access
+has ended. A transfer in between may or may not be counted. The other twelve
+counters count events inside the engine, and they are copied at the same edge.
+COUNT0 to COUNT15 then hold the copy, whatever the traffic, until the next
+snapshot.
+
+8.13 Same Drive on Several Ports
+--------------------------------
+
+The engine never compares drive IDs. Children are placed on the ports by the
+port order of RAID Mapping Engine Specification, section 3.6, whatever their
+drives, so one drive can be offered children on several ports in one cycle.
+This happens within one request (a one-strip RAID-5 set sends its old-data read
+and its data write to one member, on ports 0 and 2), between members that have
+the same drive ID, and between requests. The order in which one drive carries
+out its children is the fabric's, except that integration rule 5 holds the
+writes of a RAID-5 set until its old reads have returned. Two children of one
+request on one member return completions that cannot be told apart, and they
+need not be, because each only decrements the count.
+
+8.14 Testbench Coverage
+-----------------------
+
+The table gives, for each case of this section and of section 7 that the
+testbench of RAID Mapping Engine Testbench builds, the runs (selected by
+``+test=NAME``) and the case or check in them that covers it. A check listed
+for every run is made on all traffic of all ten runs. The cases that no run
+builds are listed in RAID Mapping Engine Testbench, section 5.
+
+=====================================  =========  ================  ==============================================================
+Case                                   Section    Run               Case or check
+=====================================  =========  ================  ==============================================================
+RAID-5 writes to one stripe            8.1        every run         order check: no overtaking, and no child before the last
+                                                                    completion of the earlier write has been taken
+                                                  ``lock``          script sections of ``WAIT_ENTRIES`` + 3 writes to one stripe
+                                                                    and of collisions on one stripe; ``lock_case_forwarding``
+                                                                    (second write 1 to 4 cycles behind)
+two stripes with one lock key          8.1        ``lock``          ``lock_case_alias``: the second write waits for the first
+read of blocks that writes wait for    8.1        ``lock``          script section of collisions on one stripe: the read passes
+                                                                    the waiting writes
+keys of one lock set                   8.2        ``lock``          script sections of three stripes in one set, 27 writes to the
+                                                                    two held keys of a set, a free key behind an older waiter, and
+                                                                    random writes to four keys
+lock decision meets a release          8.2        ``lock``          ``release_slot_sweep`` and ``full_set_slot_sweep`` at 21
+                                                                    offsets; ``lock_case_port0``, ``lock_case_capture``,
+                                                                    ``lock_case_burst``
+children of different requests         8.3        every run         plain order and RAID-5 order checks on every cycle
+tag of an outstanding request reused   8.4        ``completion``    reuse by a plain request and of a RAID-5 write's tag
+                                                  ``lock``          script section on the reuse of a lock holder's tag
+check status on an outstanding tag     8.4        ``completion``    immediate completion on the tag of a live read
+one tag on both ports in one cycle     8.5        ``completion``    reads of 8 and 32 strips returned in pairs, with errors on one
+                                                                    of a pair
+one tag in consecutive cycles          8.5        ``completion``    completions of one tag one a cycle on each port
+stale beside current, one tag          8.5        ``completion``    ``same_tag_edges``: no early host completion
+surplus completion at zero             8.5        ``completion``    ``same_tag_edges``: in the same cycle and in the next, with the
+                                                                    free-tag counter
+completions of one bank                8.6, 9.2   ``completion``    eight tags in one bank, ``bank_stall_case``,
+                                                                    ``bank_overflow_case``, ``bank_room_case``
+completion against allocation          8.7        ``latency``       completions 1 to 3 cycles after each child
+                                                  ``completion``    ``stray_allocation_sweep``: a free-tag completion 2 cycles
+                                                                    before to 16 cycles after the request's handshake
+MAP_COMMIT against lookups             8.8        ``apb``           60 reads of the entry while it is committed
+STAGE writes after a MAP_COMMIT        5.3        ``apb``           13 commits in a row, each staged afresh, then read back
+commands during a core reset           8.9        ``apb``           commands during the reset and the sweep, and one at the
+                                                                    reset's assertion
+                                                  ``reset``         a core reset in each cycle of a MAP_COMMIT
+core reset during port transfers       7.2        ``reset``         a core reset alone in mid-traffic: no valid or ready output
+                                                                    while it is low, and no host completion for the lost requests
+APB reset during port traffic          7.3        ``reset``         an APB reset alone in mid-traffic, every transfer checked
+APB reset during a MAP_COMMIT          7.3        ``reset``         an APB reset in each cycle of the commit: old or new entry
+transfers offered as a reset ends      7.5        ``reset``         a request and a completion held on their ports across a core
+                                                                    reset; APB accesses in the first cycle after the APB reset
+completions across a core reset        8.10       ``reset``         stale completions after a reset in mid-traffic; a RAID-5
+                                                                    write held across the reset
+host completions of different tags     8.11       every run         any order taken, each checked against its own request
+snapshot against events                8.12       ``apb``           four snapshots under traffic, bounded by the bench's counts;
+                                                                    COUNT words unchanged between snapshots
+one drive on several ports             8.13       every run         every child compared field by field in port order
+                                                  ``raid5``         one-strip sets, one member on ports 0 and 2 and on 1 and 3
+=====================================  =========  ================  ==============================================================
 
 9. Dependencies Between Ports
 =============================

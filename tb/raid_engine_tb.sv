@@ -194,6 +194,9 @@ module raid_engine_tb;
     longint     accept_cycle;
     longint     first_child_cycle;
     longint     done_cycle;
+    logic [3:0] host_status;    // as taken at the host completion port
+    logic [7:0] host_mask;
+    int         completed_at_host;
   } record_t;
 
   record_t    records[$];
@@ -641,6 +644,9 @@ module raid_engine_tb;
                      cpl.status, cpl.failed_mask));
       return;
     end
+    records[id].host_status = cpl.status;
+    records[id].host_mask = cpl.failed_mask;
+    records[id].completed_at_host = records[id].completed;
     if (records[id].loose) begin
       // the reused tag gets one host completion of either context
     end else if (records[id].info.status != NO_STATUS) begin
@@ -2087,6 +2093,31 @@ module raid_engine_tb;
     wait_idle("burst case");
   endtask
 
+  // Two stripes of volume 6 whose keys share set and check: stripe bits 9
+  // and 29 cancel in the check, and bits 0 and 2 restore the set.
+  task automatic lock_case_alias();
+    longint unsigned stripe_a;
+    longint unsigned stripe_b;
+    int id;
+    stripe_a = 64'h1234;
+    stripe_b = stripe_a ^ 64'h2000_0205;
+    if (lock_set_hash(8'd6, stripe_a[44:0]) != lock_set_hash(8'd6, stripe_b[44:0]) ||
+        lock_check_hash(8'd6, stripe_a[44:0]) != lock_check_hash(8'd6, stripe_b[44:0]))
+      bench_error("alias case: the two stripes have different lock keys");
+    hold_completions = 1'b1;
+    id = records.size();
+    send_request(raid5_request(6, stripe_a, 1, 540));
+    wait_sent(id);
+    send_request(raid5_request(6, stripe_b, 1, 541));
+    cycles(40);
+    if (records[id + 1].issued != 0) fail("alias case: a write to a stripe of the same lock key was sent");
+    release_tag(540, 8'h00, 1);
+    wait_sent(id + 1);
+    release_tag(541, 8'h00, 1);
+    hold_completions = 1'b0;
+    wait_idle("alias case");
+  endtask
+
   task automatic test_lock();
     string path;
     if (!$value$plusargs("lock_script=%s", path)) path = "tests/cases/lock_script.hex";
@@ -2098,6 +2129,7 @@ module raid_engine_tb;
     lock_case_capture();
     lock_case_stream();
     lock_case_burst();
+    lock_case_alias();
     release_slot_sweep();
     full_set_slot_sweep();
     check_counters("lock");
@@ -2266,6 +2298,70 @@ module raid_engine_tb;
     wait_idle("bank 0 holding six");
   endtask
 
+  // A completion for a free tag meets the allocation of a new request with
+  // that tag, taken 2 cycles before to 16 cycles after the request's
+  // handshake. The engine may apply it to the new request, which then
+  // completes one completion early. Either way the request completes once,
+  // and exactly one completion is counted free.
+  task automatic stray_allocation_sweep();
+    int id;
+    int early;
+    early = 0;
+    for (int offset = -2; offset <= 16; offset++) begin
+      id = records.size();
+      if (offset < 0) begin
+        inject_raw(0, 10'd777, 3'd0, 4'd0, generation);
+        cycles(-offset);
+        send_request(make_request(OP_READ, 0, 64'h50000, 2 * 64, 777));
+      end else begin
+        send_request(make_request(OP_READ, 0, 64'h50000, 2 * 64, 777));
+        cycles(offset);
+        inject_raw(0, 10'd777, 3'd0, 4'd0, generation);
+      end
+      wait_sent(id);
+      records[id].loose = 1'b1;
+      offer_held(777, 0);
+      cycles(30);
+      offer_held(777, 0);
+      wait_idle("stray completion");
+      if (!records[id].host_done || records[id].host_status != STATUS_OK || records[id].host_mask != 0 ||
+          records[id].completed_at_host < 1)
+        fail($sformatf("stray completion at offset %0d: host completion status %0d mask %02x after %0d of 2", offset,
+                       records[id].host_status, records[id].host_mask, records[id].completed_at_host));
+      if (records[id].completed_at_host < 2) early++;
+    end
+    $display("completion: a stray completion was applied to the new request at %0d of 19 offsets", early);
+  endtask
+
+  // Two completions of one tag that must not act as a pair: a stale one
+  // beside a live one, and a surplus one beside or after the last one.
+  task automatic same_tag_edges();
+    int id;
+
+    // stale and live in one cycle
+    id = records.size();
+    send_request(make_request(OP_READ, 0, 64'h58000, 2 * 64, 778));
+    wait_sent(id);
+    inject_raw(0, 10'd778, 3'd0, 4'h7, generation + 2'd1);
+    offer_held(778, 1);
+    cycles(30);
+    if (records[id].host_done) fail("a stale completion was merged with a live one of its tag");
+    release_tag(778, 8'h00, 0);
+    wait_idle("stale beside live");
+
+    // surplus in the same cycle, then in the next
+    for (int gap = 0; gap < 2; gap++) begin
+      id = records.size();
+      send_request(make_request(OP_READ, 0, 64'h59000 + 64'(gap) * 64, 8, 779));
+      wait_sent(id);
+      offer_held(779, 0);
+      inject_raw(gap == 0 ? 1 : 0, 10'd779, 3'd0, 4'd0, generation);
+      wait_idle("surplus completion");
+      // merged past zero, so counted only as a drive completion
+      if (gap == 0) expected_count[EVENT_FREE_TAG_CPL]--;
+    end
+  endtask
+
   task automatic test_completion();
     int id;
     int taken_cycles;
@@ -2335,6 +2431,8 @@ module raid_engine_tb;
     inject_raw(1, 10'd703, 3'd1, 4'd0, generation + 2'd2);
     cycles(3);
     wait_idle("free tags");
+    same_tag_edges();
+    stray_allocation_sweep();
     check_counters("completion, first part");
 
     // a check status on the tag of an outstanding request leaves it alone
@@ -2396,6 +2494,38 @@ module raid_engine_tb;
   // Test: apb
   // ==========================================================================
 
+  // A snapshot under traffic. Its copy must hold every transfer at the
+  // request, child, drive completion and host completion ports made before
+  // the setup edge of its access, and none made after the access ended.
+  task automatic snapshot_under_traffic(string where);
+    int          port_event[4] = '{EVENT_REQUESTS, EVENT_CHILDREN, EVENT_DRIVE_CPL, EVENT_HOST_CPL};
+    longint      at_setup[4];
+    longint      at_end[4];
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    fork
+      apb_access(ADDR_SNAPSHOT, 1'b1, 32'h0, unused, error, 1'b0, waits);
+      begin
+        @(posedge psel);
+        @(posedge pclk);
+        foreach (port_event[i]) at_setup[i] = expected_count[port_event[i]];
+      end
+    join
+    foreach (port_event[i]) at_end[i] = expected_count[port_event[i]];
+    if (error) fail($sformatf("%s: snapshot ended with pslverr", where));
+    if (at_end[0] == at_setup[0] && at_end[1] == at_setup[1])
+      bench_error($sformatf("%s: no traffic during the snapshot access", where));
+    foreach (port_event[i]) begin
+      apb_read(ADDR_COUNT + 12'(4 * port_event[i]), value);
+      if (longint'(value) < at_setup[i] || longint'(value) > at_end[i])
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d", where, port_event[i], value, at_setup[i],
+                       at_end[i]));
+    end
+    apb_expect(ADDR_COUNT + 12'(4 * EVENT_MAP_COMMITS), expected_count[EVENT_MAP_COMMITS][31:0], where);
+  endtask
+
   task automatic test_apb();
     logic [11:0] unmapped[9] = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h044, 12'h07c, 12'h0c0, 12'h100, 12'hffc};
     logic [31:0] data;
@@ -2455,6 +2585,17 @@ module raid_engine_tb;
     wait_idle("apb traffic 2");
     for (int i = 0; i < EVENTS; i++) apb_expect(ADDR_COUNT + 12'(4 * i), snapshot_value[i], "counter between snapshots");
     check_counters("apb second snapshot");
+
+    // snapshots while the counters move
+    fork
+      traffic(500, 25, 4);
+      for (int k = 0; k < 4; k++) begin
+        cycles(50);
+        snapshot_under_traffic($sformatf("snapshot %0d under traffic", k));
+      end
+    join
+    wait_idle("apb traffic under snapshots");
+    check_counters("apb after snapshots under traffic");
 
     // a commit that meets requests to the same entry: each sees one entry whole
     old_entry = make_entry(LEVEL_RAID0, 4, 5, 48'h10_0000, 8'h20);
