@@ -587,6 +587,8 @@ The request port takes one request a cycle while nothing below holds it.
   deferred in the last slot, or a granted waiter needs a waiter slot (section
   6.3).
 * An immediate completion cannot be queued towards the host completion port.
+* A map commit holds off the lookup of the entry that it writes, for one
+  cycle.
 
 Each of the splitter's two outputs (towards the lock stages and towards the
 host completion port) has a skid register behind its output register, so the
@@ -596,8 +598,6 @@ host completion path first refused one, and the splitter emits nothing more
 until it has drained. A stall of the lock input therefore reaches
 ``hreq_ready`` one cycle later, and one more request is held inside the engine
 than with a direct stall.
-* A map commit holds off the lookup of the entry that it writes, for one
-  cycle.
 
 4.5 Stage Budgets
 -----------------
@@ -1080,14 +1080,54 @@ apb_clk     ``pclk``     20.0 ns    func   0.6 ns (3%)        0.05 ns
 both        both         40.0 ns    shift  1.2 ns (3%)        0.05 ns
 ==========  ===========  =========  =====  =================  ================
 
-Both clock trees are built by CTS from a ``clkbuf_16`` placed beside each
-clock pin on the north edge, so that the port's ``buf_2`` driver sees a short
-wire. The SRAM clock pins are attached at the register tree's leaf level after
-CTS, so that they sit at the registers' mean arrival. Clock gates (``clock_gate``, around
-``sky130_fd_sc_hd__sdlclkp``) gate each wait-list entry, each pipeline stage's
-data registers by their valid bit, the counters and the staging registers.
-Their test enable is ``scan_en``. Each gate drives a subtree of its own, so the
-flow sizes every gate to ``sdlclkp_4`` before CTS.
+Clock gates (``clock_gate``, around ``sky130_fd_sc_hd__sdlclkp``) gate each
+wait-list entry, each pipeline stage's data registers by their valid bit, the
+counters and the staging registers. Their test enable is ``scan_en``. The RTL
+has 153 gates, and 12,396 of the 13,028 ``core_clk`` registers lie behind one.
+
+Every register of a clock has the same depth in its tree. The structure is
+built in the following steps, and the figures after each step come from the
+trial runs on the placement of run p19 (c2 to c5).
+
+1. A ``clkbuf_16`` is placed 20 um below each clock pin, so that the pin's
+   ``buf_2`` driver sees a short wire. The tree starts at its output.
+2. Each clock gate is copied by location into leaf drivers. The registers of
+   one gate are split at the median of their longer side until every part
+   holds at most 12 registers within 80 um (half the perimeter of its box),
+   and each part gets a ``sdlclkp_4`` of its own at its centre, with the
+   gate's clock, enable and test enable. The 153 gates became 3,650 leaf
+   gates, and the enable and ``scan_en`` nets are buffered before the tree.
+3. The tree is built from the two clock roots alone. Its sinks are the gates'
+   clock pins, the free registers and the SRAM clock pins, so no gate gets a
+   subtree of its own. Both kinds of sink are clustered 12 within 100 um.
+4. The tree builder joins a few far sinks to a branch net. These move to the
+   nearest leaf of the same tree, and each SRAM clock pin gets a ``clkbuf_8``
+   of its own beside the macro, fed from the nearest leaf.
+5. The free registers are one gate delay early, so the first buffer of their
+   tree is fed through ``clkbuf_16`` stages until the mean arrivals of the
+   free and the gated registers are within half a stage (five stages of about
+   0.2 ns at ss). A gate whose registers still arrive more than 0.25 ns before
+   the mean gets ``clkbuf_2`` stages in front of its clock pin.
+
+The size of a leaf follows from the clock slew limit of 150 ps at the typical
+corner. A ``sdlclkp_4`` reaches 150 ps at about 47 fF there. Twelve clock pins
+of about 2.4 fF and 80 um of box half-perimeter, routed at about 0.24 fF/um,
+load it with 29 fF and about 23 fF of wire at most, and the median part has
+four registers.
+
+The table gives the tree of ``core_clk`` at the exit of the tree step, with
+placement parasitics at ss, for the old structure (one subtree per gate, run
+p19) and the present one (trial c4).
+
+=====================================  ==============  ==============
+Figure                                 p19             c4
+=====================================  ==============  ==============
+register arrival, least to most        4.57 to 6.56    5.61 to 6.38
+register arrival spread                1.99 ns         0.77 ns
+mean insertion delay                   5.75 ns         6.03 ns
+port registers, furthest from mean     0.79 ns         0.49 ns
+hold buffers added by the stage        2,339           399 (c3)
+=====================================  ==============  ==============
 
 9.2 Timing Budgets
 ------------------
@@ -1237,13 +1277,15 @@ through, and ``scan_en`` opens every clock gate through its test enable. In
 
 The die is a 3:2 rectangle, with its long edges north and south, sized for a
 starting utilisation of 46% (standard cells, tap cells and macros over the
-core). The macros cover 2.09 mm2 and the logic is estimated at 0.45 mm2, about
-35,000 cells at 13 um2 on average. The core must then cover
-(2.09 + 0.45) / 0.46 = 5.53 mm2, which at 3:2 is 2,880 x 1,920 um. With the
-core margin the die is about 2,900 x 1,940 um. The die is fixed from the
-synthesised area at each synthesis by the floorplan script. At
-``WAIT_ENTRIES`` = 8 the synthesised netlist with its scan flops gives a die of
-2,985.0 x 1,990.0 um (46.07% at the floorplan).
+core). The macros cover 2.09 mm2 and the logic was estimated at 0.45 mm2,
+about 35,000 cells at 13 um2 on average. The core then had to cover
+(2.09 + 0.45) / 0.46 = 5.53 mm2, which at 3:2 is 2,880 x 1,920 um. The
+synthesised netlist with its scan flops has 0.568 mm2 of cells, which gave a
+die of 3,006.0 x 2,004.0 um and a core of 2,985.86 x 1,982.88 um at 46.0%
+(run p19). The outline was fixed there at RTL freeze. The floorplan script
+keeps it and stops when the synthesised netlist would put the starting
+utilisation outside 40 to 52%, and the sign-off limits hold the die area to
+at most 6,024,100 um2.
 
 The macro rows set the minimum width. Row A holds four 256x32 macros and one
 512x32 macro, 2,602 um of macro width. A core 2,880 um wide leaves 278 um,
@@ -1256,17 +1298,17 @@ macros, against a minimum of 45 um.
 The core is divided into horizontal regions from south to north, as the table
 gives.
 
-================  ==============  ==============================================================
-Region            y (um)          Contents
-================  ==============  ==============================================================
-south band        0 to 520        every fabric interface, request pipeline, splitter, child issue,
-                                  completion ingress, host completion
-row A             540 to 960      parent banks 0 to 3 (west), lock way 0 (east)
-middle channel    960 to 1,160    read capture of every macro, lock compare, bank update
-row B             1,160 to 1,580  map 0 to 3 (west), lock way 1 (east, above way 0)
-north strip       1,580 to 1,940  APB slave, command channel, counters' read side, clock and
-                                  test pins
-================  ==============  ==============================================================
+================  ================  ============================================================
+Region            y (um)            Contents
+================  ================  ============================================================
+south band        0 to 579          every fabric interface, request pipeline, splitter, child
+                                    issue, completion ingress, host completion
+row A             579 to 996        parent banks 0 to 3 (west), lock way 0 (east)
+middle channel    997 to 1,197      read capture of every macro, lock compare, bank update
+row B             1,200 to 1,616    map 0 to 3 (west), lock way 1 (east, above way 0)
+north strip       1,616 to 2,004    APB slave, command channel, counters' read side, clock and
+                                    test pins
+================  ================  ============================================================
 
 10.3 Macro Placement
 --------------------

@@ -107,14 +107,19 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_post.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# The tree builder takes the clock gates for macro sinks and grouped them
-# up to 1,366 um apart, so their clocks spread over a nanosecond, and
-# 5,916 hold endpoints (mostly scan data) took 4,719 delay cells in run r3
-# v3. Gate groups of two within 50 um and register clusters of 20 within
-# 100 um left a third of those hold endpoints (record 011).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -macro_clustering_size 2 -macro_clustering_max_diameter 50 \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 100
+# flow/clock_gates.tcl copies each clock gate into leaf drivers of at most
+# 12 registers and an estimated 36 fF, about 125 ps at the typical corner,
+# which leaves a fifth of the slew limit to routing. The tree is
+# then built from the two clock roots alone, so that the gates, the SRAM
+# clock pins and the free registers are sinks of one tree per clock, and no
+# gate gets a subtree of its own. Free registers and gates are clustered
+# alike, 12 within 100 um, since a leaf of 20 free registers reached
+# 157 ps at the typical corner in trial c4.
+export CLOCK_GATE_SINKS = 12
+export CLOCK_GATE_LOAD  = 36
+export CTS_ARGS = -clk_nets {clk_root pclk_root} -sink_clustering_enable -repair_clock_nets \
+                  -macro_clustering_size 12 -macro_clustering_max_diameter 100 \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 100
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl

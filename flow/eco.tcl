@@ -153,36 +153,6 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures $block]
 
 # ----------------------------------------------------------------------------
-# Slow clock leaves
-# ----------------------------------------------------------------------------
-
-# A leaf with a register clock pin slower than ECO_CLOCK_SLEW at the slow
-# corner is split (flow/clock_leaves.tcl). On the slow leaves of p16 the
-# slow corner's slew was 1.43 to 1.61 times the typical one's, so 0.20 ns
-# is about 128 ps at the typical corner, where sign-off allows 150 ps.
-# The timer follows the database's changes by itself. A call of
-# sta::network_changed_non_sdc here dropped the extracted parasitics of
-# every net, and the repair of run p17_eco then saw 1 slew violation of
-# 728 and no setup miss.
-source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
-set port_registers [port_registers]
-if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
-  split_slow_clock_leaves $::env(ECO_CLOCK_SLEW) 24 300
-}
-
-# ----------------------------------------------------------------------------
-# Early port registers
-# ----------------------------------------------------------------------------
-
-# In p17 the earliest port register was 0.501 ns before the mean, and the
-# leaf split of p17_eco left 86 of 658 beyond 0.5 ns. A clkbuf_4 in front
-# of the early ones' clock pins moved them by 0.15 ns or more in a scratch
-# session on p17, and left the earliest 0.376 ns before the mean.
-if {[info exists ::env(ECO_PORT_EARLY)] && $::env(ECO_PORT_EARLY) ne ""} {
-  delay_early_port_registers $port_registers $::env(ECO_PORT_EARLY) sky130_fd_sc_hd__clkbuf_4
-}
-
-# ----------------------------------------------------------------------------
 # Clock tree held
 # ----------------------------------------------------------------------------
 

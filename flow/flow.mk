@@ -129,14 +129,6 @@ ECO_REPAIR            ?=
 ECO_SETUP_REPAIR      ?=
 ECO_SETUP_MARGIN      ?=
 
-# Register clock pins slower than this at the slow corner (ns) get their
-# leaf split; empty leaves the tree as it is.
-ECO_CLOCK_SLEW        ?= 0.20
-
-# Port registers earlier than this before the mean clock arrival (ns) get a
-# clock buffer in front of them; sign-off allows 0.5.
-ECO_PORT_EARLY        ?= 0.40
-
 # Sign-off's parasitics of the source, one SPEF a corner, when it has been
 # signed off (signoff run ... --out DIR writes them to DIR/parasitics).
 ECO_SPEF_DIR          ?=
@@ -150,7 +142,7 @@ eco:
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
 	ECO_SOURCE=$(ECO_SOURCE) \
 	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_EARLY=$(ECO_PORT_EARLY) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \

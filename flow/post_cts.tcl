@@ -1,94 +1,9 @@
 # ============================================================================
-# post_cts.tcl    macro clocks on the leaves, port budgets, timing repair
+# post_cts.tcl    tree balance, port budgets, timing repair
 # ============================================================================
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
-# Macro clock pins on the register tree's leaf level
-# ----------------------------------------------------------------------------
-
-# Each pin joins the core_clk leaf net whose buffer is nearest, so the macro
-# is clocked at about the registers' mean arrival. Leaf nets behind a clock
-# gate are passed over, since their enable is not the macro's.
-proc clock_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {__(clk)?(buf|inv)_\d+$} $master]} {
-        return ""
-      }
-      set next [[[$iterm getInst] findITerm A] getNet]
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
-# Leaves of the gates' own tree, which clock only gates and arrive a
-# nanosecond or more before the registers, are passed over too.
-proc drives_register {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]] || [clock_source $net] ne "clk" || ![drives_register $net]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list $net [$iterm getInst]]
-    }
-  }
-}
-if {![llength $leaves]} {
-  error "post_cts: no leaf net of core_clk found"
-}
-
-set pin_file [open $::env(RESULTS_DIR)/4_macro_clock_pins.txt r]
-set macro_clock_pins [split [string trim [read $pin_file]] "\n"]
-close $pin_file
-
-foreach entry $macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box   [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best "NULL"
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "post_cts: %s/%s on %s, %.0f um from its buffer" $inst_name $pin_name \
-    [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
-# ----------------------------------------------------------------------------
-# Constraints on the built tree and timing repair
+# Constraints on the built tree
 # ----------------------------------------------------------------------------
 
 # Port delays count from the mean arrival of the tree, which exists only now.
@@ -99,24 +14,32 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Subtree balance and clock slew
+# Free registers against the gated ones
 # ----------------------------------------------------------------------------
 
-# Two rounds bring the gated subtrees within 0.2 ns of the registers' mean
-# arrival, since the added buffers' delay is known only once placed.
-source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+foreach tree {clk_root clk_root_regs pclk_root pclk_root_regs} {
+  move_branch_sinks $tree
+}
+drive_far_sinks clk_root clk_root_regs 150 sky130_fd_sc_hd__clkbuf_8
+source $::env(FLOW_SCRIPTS)/legalise.tcl
+detailed_placement
+estimate_parasitics -placement
 
+# Two rounds, since a stage's delay is known only once one is placed.
 foreach round {1 2} {
-  balance_clock_gates 0.20 sky130_fd_sc_hd__clkbuf_4 0.20
+  balance_free_registers core_clk clk_root sky130_fd_sc_hd__clkbuf_16
+  balance_free_registers apb_clk pclk_root sky130_fd_sc_hd__clkbuf_16
   source $::env(FLOW_SCRIPTS)/legalise.tcl
   detailed_placement
   estimate_parasitics -placement
 }
 
-# Clock pins whose edge is slower than about the limit at the typical corner
-# (150 ps there, 0.20 ns at the slow corner) move to a nearer leaf.
-repair_clock_sinks 0.20
+# Early gate clusters, once; a second round would meet its own buffers.
+delay_early_gates core_clk 0.25 sky130_fd_sc_hd__clkbuf_2
+source $::env(FLOW_SCRIPTS)/legalise.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # port delays again, from the balanced tree's mean
 read_sdc $::env(FLOW_SDC_FILE)
