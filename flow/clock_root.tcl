@@ -30,7 +30,10 @@ foreach port {clk pclk} {
   set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y    [expr {[$core yMax] - 20000}]
   $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  # Fixed, because the tree builder otherwise moves the root buffer to the
+  # tree's centre, and the pin's buf_2 then drove 1,000 um of wire (2.0 ns
+  # of slew at ss in trial c4).
+  $buffer setPlacementStatus FIRM
   puts "clock_root: ${port}_root_buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
