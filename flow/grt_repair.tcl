@@ -18,6 +18,12 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 
 # Slew and capacitance
+# Extraction raised the slew of p19's violating drivers to 1.09 times the
+# global-route estimate at the median and 1.16 at the 90th percentile, on
+# nets whose diodes were already placed, so the repair aims 20% under the
+# limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN)  20
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental

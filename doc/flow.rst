@@ -1,0 +1,377 @@
+========================
+RAID Mapping Engine Flow
+========================
+
+1. Design
+=========
+
+The block is built with OpenROAD-flow-scripts (ORFS) on a sky130hd platform
+that the project builds from the installed kit. ORFS runs its stages with
+the settings of ``flow/config.mk``, and the project's scripts run in its
+hooks or as steps between its stages. ``flow/flow.mk`` holds the targets,
+and the Makefile adds sign-off, the project's checks and the views. Figures
+are from run p19 (commit 5b18efa, record 020) unless another run is named.
+
+2. Stages
+=========
+
+The table gives the stages in order with their targets and scripts. Each
+target runs the stages before it.
+
+===================  =================  ========================================  ====================
+Stage                Target             Scripts                                   Result
+===================  =================  ========================================  ====================
+platform             ``platform``       ``flow/make_platform.py``                 ``build/platform``
+synthesis            ``synth``          ORFS (Yosys, ``read_slang``)              ``1_synth.odb``
+scan swap            ``synth``          ``flow/scan_swap.tcl``                    ``1_synth.odb``
+floorplan            ``floorplan``      ``flow/floorplan.py``, ORFS               ``2_floorplan.odb``
+power grid           ``floorplan``      ``flow/pdn.tcl``                          ``2_floorplan.odb``
+placement            ``place``          ``scan_stitch.tcl``, ``resize_pre.tcl``,  ``3_place.odb``
+                                        ``legalise.tcl``, ``place_post.tcl``
+clock tree           ``cts``            section 3                                 ``4_cts.odb``
+global route         ``global-route``   ``grt_pre.tcl``, ``grt_post.tcl``,        ``5_1_grt.odb``
+and repair                              ``grt_antenna.tcl``, ``grt_repair.tcl``
+detailed route       ``route``          ``legalise.tcl``                          ``5_route.odb``
+finish               ``final``          ORFS, with fill                           ``6_final.odb``,
+                                                                                  ``.gds``, ``.spef``
+ECO stage            ``eco-signoff``    ``eco.tcl``                               variant ``base_eco``
+sign-off             ``signoff``        ``signoff run``, ``make checks``          ``build/signoff``
+===================  =================  ========================================  ====================
+
+2.1 Synthesis and Scan Swap
+---------------------------
+
+Yosys reads ``rtl/*.sv`` through ``read_slang`` and keeps the hierarchy.
+ABC maps for delay at 12,500 ps, and the kit's adder map is switched off,
+because its ripple carries of ``fa`` cells put the 48-bit adds at 26 ns at
+the slow corner. ``flow/scan_swap.tcl`` then replaces every ``dfxtp``,
+``dfrtp`` and ``dfstp`` by its scan twin, ties ``SCE`` to ``scan_en`` and
+stops on any flop or latch without a twin. It runs with no SDC loaded,
+because OpenSTA widens an exception whose pin is deleted. p19 has 41,893
+cells after synthesis, 13,342 of them registers.
+
+2.2 Floorplan and Power Grid
+----------------------------
+
+``flow/floorplan.py`` reads the synthesised database and writes the die and
+core (``floorplan.mk``), the pins (``pins.tcl``) and the macro placement
+with soft blockages over the gaps (``macros.tcl``), which the ORFS floorplan
+stage reads. The outline is that of run p19, derived in section 5 and now
+held fixed. The script stops when a netlist's starting utilisation in it
+lies outside 40% to 52%, since the design has then changed size.
+
+``flow/pdn.tcl`` builds met1 rails, met4 straps 1.6 um wide at 27.14 um and
+met5 straps 1.6 um wide at 27.2 um, and joins the met5 straps to each
+macro's met4 ring. The met5 straps are the block's supply pins. Signals
+route on met1 to met4 and clocks on met3 to met4.
+
+2.3 Placement
+-------------
+
+Global placement runs at a density of 0.38 and is driven by wire length,
+since timing-driven placement calls ``repair_design`` at each overflow step
+and ran over 40 minutes on one thread. The hooks run in this order:
+
+1. ``scan_stitch.tcl`` (after global placement) stitches seven ``core_clk``
+   chains and one ``apb_clk`` chain by location. Each chain loops through
+   its own slice of the die and takes the flops of one clock net together,
+   and a synchroniser's first stage is always followed by its second.
+2. ``resize_pre.tcl`` (before repair) removes the synthesis buffers of every
+   register fanout tree of more than 100 loads, twelve in p19, and buffers
+   each other net of more than 300 loads on its own, clocks excepted. ORFS
+   then buffers the ports with ``buf_4`` and runs ``repair_design``.
+3. ``legalise.tcl`` (before each legalisation) joins new cells to the
+   supplies and pads each ``conb_1`` by one site, which otherwise breaks
+   npc.2 beside some cells.
+4. ``place_post.tcl`` (after detailed placement) buffers inputs left
+   without a buffer, moves each input buffer onto its pin, repairs setup up
+   to the placement margin and checks that margin (section 6).
+
+2.4 Global Route and Repair
+---------------------------
+
+``grt_pre.tcl`` holds back 20% of met1 and met2 and 10% of met3 and met4,
+and takes the non-default rule off every clock net but ``clk_root`` and
+``pclk_root``. The route runs 15 congestion rounds and passes its overflow
+to the detailed route (519 routing cells in p19). ``grt_antenna.tcl``
+repairs antennas on the global routes with diodes only and a ratio margin of
+30%. ``grt_repair.tcl`` then runs in a session of its own, since
+``repair_timing`` stops after ``repair_antennas`` in the same session. It
+repairs slew and capacitance 20% under their limits, because extraction
+raised the slew of p19's violating drivers to 1.09 times the estimate at the
+median and 1.16 at the 90th percentile, and then setup, with an incremental
+route after each,
+repairs the antennas of the changed nets and checks the route margin. It
+leaves a marker file, because the ORFS run target hides its exit status.
+
+2.5 Detailed Route and Finish
+-----------------------------
+
+The detailed route ends at its first clean pass (40 passes and 1 h 35 min at
+8 threads in p19). No antenna repair follows it, because in run p7 that
+repair restarted the route from 83,570 markers. The finish stage adds metal
+fill and writes ``6_final.odb``, the GDS and a SPEF.
+
+2.6 ECO Stage
+-------------
+
+``flow/eco.tcl`` repairs a routed variant on the extracted parasitics of its
+source or of sign-off (``ECO_SPEF_DIR``). It holds the clock tree, since no
+clock-tree edit follows routing, and repairs slew, capacitance, setup (0.10
+ns margin) and hold (0.10 ns). Untouched cells are locked, and only the
+changed nets are routed again. ``make eco-signoff`` runs it on the base with
+sign-off's parasitics as variant ``base_eco``. It is not part of ``make
+signoff``, because the round of p19 lost 1.25 ns of setup through rerouted
+nets (-1.369 ns against the base's -0.119 ns).
+
+2.7 Sign-off and Project Checks
+-------------------------------
+
+``make signoff`` runs ``make final``, then ``signoff run
+signoff/raid_engine.toml`` and ``make checks`` on the routed base. Only the
+sign-off command's SIGNOFF PASS signs the block off. The table lists the
+project's own checks. ``check-floorplan-test``, ``scan-shift-test`` and
+``xcheck-test`` run the checks on broken copies, which they must reject.
+
+===================================  ===============================================  ===============
+Target                               Checks                                           Run by
+===================================  ===============================================  ===============
+``check-flow``                       constraints that match nothing, macros,          ``make test``
+                                     supplies, grid
+``check-floorplan``                  outline, utilisation, macros, pins, routing      ``make test``
+                                     layers, scan flops and chains
+``scan-shift``                       shift simulation of every chain                  ``make checks``
+``xcheck-rtl``, ``xcheck-netlist``   no unknown control output after each reset       ``make checks``
+``correlation``                      estimate against extraction (section 7)          ``make checks``
+===================================  ===============================================  ===============
+
+3. Clock Tree
+=============
+
+The clock structure and its sizes are given in the specification's clocking
+section. Every register of a clock has the same depth, and no gate drives a
+subtree of its own.
+
+``cts_pre.tcl`` sources ``clock_root.tcl``, which puts a ``clkbuf_16`` 20 um
+below each clock pin and fixes it there, and ``clock_gates.tcl``, which copies
+each clock gate into ``sdlclkp_4`` leaf drivers of at most
+``CLOCK_GATE_SINKS`` registers and ``CLOCK_GATE_LOAD`` fF of estimated load.
+It then buffers the enable and scan-enable nets that the copies load, with
+the don't-use list set first, because ORFS sets it only after the hook.
+
+The tree builder runs on the two clock roots alone (``-clk_nets``) and
+clusters gates and free registers 12 within 100 um. ``post_cts.tcl`` reads
+the SDC again, so that port delays count from the tree's mean arrival, and
+sources ``clock_balance.tcl``, which moves sinks left on branch nets to the
+nearest leaf, gives each SRAM clock pin and each free register more than
+150 um from a free leaf a ``clkbuf_8`` fed from the gates' tree, feeds the
+free registers' tree through ``clkbuf_16`` stages until the free and gated
+registers' mean arrivals agree, and puts ``clkbuf_2`` stages in front of
+gates whose registers are more than 0.25 ns early. Setup and hold are then
+repaired, the placement is legalised, setup is repaired again, chains of
+three or more rebuffer cells are removed (``rebuffer_chains.tcl``) and hold
+is repaired last with a 0.10 ns margin before the tree margin is checked.
+
+``scripts/clock_report.tcl`` gives the registers' arrival spread, the SRAM
+clock pins against the registers' mean and the insertion delay of a
+database.
+
+4. Technology Set-up
+====================
+
+4.1 Platform
+------------
+
+``flow/make_platform.py`` copies the kit's sky130hd platform from ORFS into
+``build/platform/sky130hd`` at every build. It reads the platform folder,
+the corners (``LIB_CORNERS``, ``CORNERS``) and the SRAM views
+(``ADDITIONAL_LEFS``, ``ADDITIONAL_LIBS``) from the design's ``config.mk``,
+and changes the copy as follows:
+
+* ``make_tracks.tcl`` from the pitches and offsets of the technology LEF.
+* ``setRC.tcl`` from the tables that ``RC_TABLES`` names for each corner
+  (``flow/rc_table.csv`` at slow, ``flow/rc_table_min.csv`` at fast), with
+  the kit's estimate layers (met1 for signals, met3 for clocks). The first
+  corner's values also serve sessions that define no corners, and a corner
+  without a table stops the session.
+* The fill purpose of met1 to met5 in the stream layer map, without which
+  the fill lands on the LEF's layer numbers.
+* The don't-use list from ``flow/dont_use.csv`` in place of the kit's own.
+* One cell Liberty per corner, each listed with the SRAM views, and the
+  first corner's list as ``LIB_FILES``.
+* SRAM Liberty copies without the 0.04 ns slew limit of the address and
+  mask pins, which no cell meets, and SRAM LEF copies whose input pins carry
+  an antenna gate area of 0.06 um2, so that antenna repair protects them.
+
+The script stops when a kit file or view is missing, a pattern matches no
+cell or a routing layer has no RC row. The SRAMs have a typical view only,
+which every corner reads.
+
+4.2 Don't-use Classes
+---------------------
+
+The scan swap maps only the plain rising-edge flops (``dfxtp``, ``dfrtp``,
+``dfstp``), so every other sequential class is kept out of synthesis and
+repair. The table gives each class of ``flow/dont_use.csv``, the cells it
+matched in p19's platform and its reason. The patterns match 94 distinct
+cells, since ``df?bp_*`` and ``sdf?bp_*`` also match two set-and-reset flops.
+
+===============================  =====  ===============================================================
+Pattern                          Cells  Reason
+===============================  =====  ===============================================================
+``probe_p_*``, ``probec_p_*``    2      probe buffers with shapes on every metal layer, which block
+                                        routing over the cell
+``lpflow_*``                     34     low-power cells for designs with more than one supply, and the
+                                        block has one
+``macro_sparecell``              1      spare gates for later metal fixes, whose only output is a
+                                        constant low
+``dlx*``, ``dlr*``               17     latches, which the scan swap does not map
+``ebufn_*``, ``einv?_*``         13     tri-state drivers, and the block has no tri-state net
+``dfrtn_*``, ``sdfrtn_*``        2      flops clocked on the falling edge
+``dfbb?_*``, ``sdfbb*``          6      flops with both an asynchronous set and reset
+``df?bp_*``, ``sdf?bp_*``        14     flops with a second, inverted output
+``edfxtp_*``, ``edfxbp_*``       2      flops with a data enable, which synthesis then builds from a
+                                        mux and a plain flop
+``sedf*``                        5      scan flops with a data enable
+===============================  =====  ===============================================================
+
+4.3 RC Table and Fit
+--------------------
+
+``make rc-fit`` extracts the routed database with the kit's OpenRCX max
+rules (``scripts/rc_fit.tcl``) and writes each signal net's routed length
+per layer, its via cuts and its extracted capacitance and resistance.
+``scripts/rc_fit.py`` subtracts the vias and the layers that carry under 1%
+of the routed length (li1, met5) at their table values, and fits unit R and
+C per layer by non-negative least squares over all nets. The fit is written
+to ``build/rc_fit`` and replaces ``flow/rc_table.csv`` by hand, after which
+the platform is built again.
+
+Both committed tables are fitted to the routed base of run p19 (48,110
+nets): ``flow/rc_table.csv`` with the max rules (residual 9.27% in
+capacitance, 1.35% in resistance) for the slow corner, and
+``flow/rc_table_min.csv`` with the min rules (7.74% and 1.35%) for the fast
+corner, as sign-off extracts them. ``RCX_TABLE`` names the table that a fit
+starts from. The table gives the fitted values.
+
+=====  ==========  ==========  ==========  ==========
+Layer  R, max      C, max      R, min      C, min
+       (kohm/um)   (pF/um)     (kohm/um)   (pF/um)
+=====  ==========  ==========  ==========  ==========
+met1   1.6984e-03  2.0037e-04  9.5567e-04  1.6574e-04
+met2   1.6855e-03  1.7338e-04  9.4843e-04  1.3804e-04
+met3   2.3799e-04  2.4086e-04  1.3018e-04  1.9803e-04
+met4   2.3093e-04  2.0723e-04  1.2623e-04  1.7409e-04
+=====  ==========  ==========  ==========  ==========
+
+The via rows keep the values of the ORFS platform, which are below the
+kit's tech LEF for via3 and via4 (0.38 and 0.006 ohm against 3.41 and 0.38
+ohm). ``make views`` extracts with the kit's values, as sign-off does.
+
+4.4 Reuse by a Next Block
+-------------------------
+
+A next block on sky130hd keeps ``make_platform.py`` and the generic scripts
+(``scan_swap.tcl``, ``legalise.tcl``, ``stage_margin.tcl``,
+``rebuffer_chains.tcl``, ``grt_antenna.tcl``, ``grt_repair.tcl``) unchanged,
+and starts from this block's RC table. The table gives what it sets for
+itself.
+
+=============================  ===================================================================
+Item                           Set by the next block
+=============================  ===================================================================
+``config.mk``                  design name, sources, SDC, corners (``LIB_CORNERS``, ``CORNERS``),
+                               macro LEF, Liberty and GDS, density, clock tree arguments, hooks
+floorplan script               outline, utilisation, macro rows and orientations, pin groups and
+                               their order
+``dont_use.csv``               the classes whose reason rests on its own netlist and scan swap
+``rc_table.csv``               a fit to its own first routed database (``make rc-fit``)
+``stage_margins.csv``          margins measured on its own first build (section 6)
+``pdn.tcl``, ``grt_pre.tcl``   macro grid, and the routing adjustments if its congestion differs
+=============================  ===================================================================
+
+5. Sizes
+========
+
+The outline was sized from the synthesised netlist of run p19 with its scan
+flops, where the cells cover C = 567,617 um2 and the macros
+M = 8 x 479.78 x 397.5 + 2 x 683.10 x 416.54 = 2,094,777 um2. One tap site
+(0.46 um) every 28 um of row gives a tap share t = 0.46 / 28 = 1.643% of the
+rows outside the macros. A utilisation of 46% over cells, taps and macros
+then needs a core area of
+
+  A = (C + M (1 - t)) / (0.46 - t) = 2,627,979 / 0.44357 = 5,924,593 um2.
+
+With a 10 um margin on each side at 3:2, (1.5 h - 20) (h - 20) = A gives
+h = 2,004.06 um, rounded to an even 2,004 um, and a width of 3,006 um. The
+core snapped to sites and rows is 2,985.86 x 1,982.88 um (10.12 to 2,995.98
+and 10.88 to 1,993.76 um), 5,920,602 um2, at an estimated utilisation of
+(C + M + t (5,920,602 - M)) / 5,920,602 = 46.0%.
+
+The macro columns take 4 x 479.78 + 683.10 = 2,602.22 um of the core width,
+which leaves 383.64 um. Two edge strips of 30.46 um (the 30 um keep-out and
+one site) and one 6.9 um routing cell leave 315.82 um for the four gaps,
+shared 1 : 1 : 1.1 : 1.65 by the nets that crossed row A through each gap in
+run p11 (76, 87, 98 and 185). That gives 66.5, 66.5, 73.1 and 109.7 um, and
+65.32, 65.32, 72.22 and 108.10 um once each column is aligned to the routing
+cells, all above the 45 um minimum.
+
+The rows leave 1,982.88 - 2 x 416.54 - 200 = 949.80 um of core height
+besides the 200 um read channel, and 60% of it lies below row A. The
+channel therefore runs from 10.88 + 569.88 + 416.54 = 997.30 um to
+1,197.30 um. The 848 south pins are spread over the core width less 20 um
+at each end and 10 um between the eight groups, (2,985.86 - 40 - 70) / 847
+= 3.395 um apart before they are snapped to met2 tracks.
+
+6. Stage Margins
+================
+
+The placement, clock-tree and global-route stages each end by comparing
+their worst setup slack at the slow corner, on placement or global-route
+estimates, with a margin in
+``flow/stage_margins.csv`` (``flow/stage_margin.tcl``). A miss writes
+``stage_margin_STAGE-stopped.odb`` and stops the run, unless
+``STAGE_MARGIN_MEASURE=1`` is set, and each check writes its figures to
+``stage_margin_STAGE.txt`` in the reports. The placement margin is also the
+setup margin of the placement repair, so a new placement margin changes the
+next build.
+
+A margin is the degradation measured on this block, the stage's exit slack
+less the sign-off setup slack of the same run. The table derives the
+present margins from p19, whose sign-off read -0.119 ns, and gives the
+margins that p19 ran with, which were measured on p16.
+
+=========  ==============  ============================  ===============
+Stage      Exit, p19       Margin                        p19 ran with
+=========  ==============  ============================  ===============
+place      +0.441 ns       0.441 + 0.119 = 0.560 ns      0.555 ns
+cts        +0.003 ns       0.003 + 0.119 = 0.122 ns      0.313 ns
+grt        -0.012 ns       -0.012 + 0.119 = 0.107 ns     -0.069 ns
+=========  ==============  ============================  ===============
+
+Against the new margins each exit of p19 falls short by its sign-off miss,
+0.119 ns, and a build that meets sign-off at zero slack meets them exactly.
+
+7. Correlation
+==============
+
+``make correlation`` runs ``make rc-fit`` and then ``scripts/correlation.tcl``,
+which compares the global-route estimate (``5_1_grt.odb`` with the
+platform's RC table) with the routed database and its OpenRCX SPEF, both at
+the slow corner in ``func`` mode with propagated clocks. It takes the 500
+worst setup endpoints of the estimate and compares each one's arrival, and
+it compares the mean wire capacitance of the signal nets routed longer than
+100 um. A positive difference means the estimate is later or larger than
+the extraction. Every routed net must carry extracted parasitics, and any
+FAIL ends the target with an error. The table gives the figures of p19's
+base.
+
+=======================  ===============================================  ======  =======
+Figure                   p19                                              Limit   Verdict
+=======================  ===============================================  ======  =======
+path arrival             worst +11.25% at ``held_way1[1]`` of the wait    5%      FAIL
+                         list, mean +4.35%, 63.6% of 500 within 5%
+long-net capacitance     +4.56% (76.64 fF estimated, 73.30 fF             8%      PASS
+                         extracted, 9,869 nets)
+annotation               0 routed nets without extracted parasitics       none    PASS
+=======================  ===============================================  ======  =======
