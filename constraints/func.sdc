@@ -144,6 +144,16 @@ if {$test_inputs_free} {
 # clocked ports they keep their removal check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
+if {$test_inputs_free} {
+  # In test mode each synchroniser's bypass passes its port to every reset
+  # pin of its domain. Sign-off times that path in shift mode, against 40 ns.
+  # Here the bound above would leave it 2.9 ns past the input delay and the
+  # mean clock arrival for a tree of 13,000 pins (trial c4), so the flow
+  # leaves its setup to shift mode.
+  set reset_bypass [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2*" {u_core_reset/* u_apb_reset*/*}]
+  set_false_path -setup -from [get_ports {rst_n presetn}] -through [get_pins -of_objects $reset_bypass -filter "direction == output"]
+}
+
 # presetn is timed against apb_clk, and its path into core_clk, which ends at
 # the core-side synchroniser u_apb_reset_core, is asynchronous.
 set_false_path -hold -from [get_ports presetn] -to [get_clocks core_clk]
