@@ -30,12 +30,16 @@ foreach port {clk pclk} {
   set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y    [expr {[$core yMax] - 20000}]
   $buffer setLocation $x $y
-  # Fixed, because the tree builder otherwise moves the root buffer to the
-  # tree's centre, and the pin's buf_2 then drove 1,000 um of wire (2.0 ns
-  # of slew at ss in trial c4).
-  $buffer setPlacementStatus FIRM
+  $buffer setPlacementStatus PLACED
   puts "clock_root: ${port}_root_buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
 global_connect
 detailed_placement
+
+# Fixed once legal, because the tree builder otherwise moves the root
+# buffer to the tree's centre, and the pin's buf_2 then drove 1,000 um of
+# wire (2.0 ns of slew at ss in trial c4).
+foreach port {clk pclk} {
+  [$block findInst ${port}_root_buffer] setPlacementStatus FIRM
+}
