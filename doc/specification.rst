@@ -1301,10 +1301,10 @@ gives.
 ================  ================  ============================================================
 Region            y (um)            Contents
 ================  ================  ============================================================
-south band        0 to 579          every fabric interface, request pipeline, splitter, child
+south band        0 to 571          every fabric interface, request pipeline, splitter, child
                                     issue, completion ingress, host completion
-row A             579 to 996        parent banks 0 to 3 (west), lock way 0 (east)
-middle channel    997 to 1,197      read capture of every macro, lock compare, bank update
+row A             571 to 987        parent banks 0 to 3 (west), lock way 0 (east)
+middle channel    987 to 1,200      read capture of every macro, lock compare, bank update
 row B             1,200 to 1,616    map 0 to 3 (west), lock way 1 (east, above way 0)
 north strip       1,616 to 2,004    APB slave, command channel, counters' read side, clock and
                                     test pins
@@ -1325,6 +1325,12 @@ reads into the middle channel from below. Lock way 1 and the map are mirrored
 (MX), with their reads into the channel from above, and the map's port 0 then
 faces the APB logic in the north strip. The floorplan script reads the pin
 sides from the LEF and finds the macros by query.
+
+The global router counts a routing cell (6.9 um) that a macro covers in part
+as blocked, so each macro face that carries pins should end just inside a
+routing cell. The west and east faces share what a macro's width leaves over
+whole cells, and the channel face of row A ends 0.8 um (within 0.3 um) into
+its cell.
 
 10.4 Pins
 ---------

@@ -143,11 +143,12 @@ def port_bits(block, stem):
 # Plan
 # ----------------------------------------------------------------------------
 
-def near_gcell(value, residue, grid, origin, up=False):
+def near_gcell(value, residue, grid, origin, up=False, tolerance=None):
     """The grid point nearest value (or nearest above it) that lies at
     residue in a routing cell, give or take half a grid step, searched over
     40 grid steps each way."""
-    tolerance = max(0.25, grid / 2)
+    if tolerance is None:
+        tolerance = max(0.25, grid / 2)
     base = snap(value, grid, origin=origin)
     best = None
     for step in range(-40, 41):
@@ -254,7 +255,12 @@ def plan(db, block):
             macro_width, macro_height = size[key]
             macro_x = column_x[column]
             if row == "A":
-                top = near_gcell(channel_y0, GCELL_OVERLAP, row_height, core_y0)
+                # Within half a row of the residue, the top faces ended 1.92 um
+                # into their routing cell, and the cells over the read pins
+                # held 123 of the 333 overflowing cells that p20's congestion
+                # report lists. Held within 0.3 um, trial c10 left none there
+                # (221 cells of overflow in all, p20 405).
+                top = near_gcell(channel_y0, GCELL_OVERLAP, row_height, core_y0, tolerance=0.3)
                 macro_y = top - macro_height
             else:
                 macro_y = near_gcell(channel_y1, GCELL - GCELL_OVERLAP, row_height, core_y0)
