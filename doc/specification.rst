@@ -1086,17 +1086,18 @@ counters and the staging registers. Their test enable is ``scan_en``. The RTL
 has 153 gates, and 12,396 of the 13,028 ``core_clk`` registers lie behind one.
 
 Every register of a clock has the same depth in its tree. The structure is
-built in the following steps, and the figures after each step come from the
-trial runs on the placement of run p19 (c2 to c5).
+built in the following steps.
 
-1. A ``clkbuf_16`` is placed 20 um below each clock pin, so that the pin's
-   ``buf_2`` driver sees a short wire. The tree starts at its output.
+1. A ``clkbuf_16`` is placed 20 um below each clock pin and fixed there, so
+   that the pin's ``buf_2`` driver sees a short wire. The tree starts at its
+   output.
 2. Each clock gate is copied by location into leaf drivers. The registers of
    one gate are split at the median of their longer side until every part
-   holds at most 12 registers within 80 um (half the perimeter of its box),
-   and each part gets a ``sdlclkp_4`` of its own at its centre, with the
-   gate's clock, enable and test enable. The 153 gates became 3,650 leaf
-   gates, and the enable and ``scan_en`` nets are buffered before the tree.
+   holds at most 12 registers and an estimated load of at most 36 fF, and
+   each part gets a ``sdlclkp_4`` of its own at its centre, with the
+   gate's clock, enable and test enable. The 153 gates became 3,655 leaf
+   gates in build p20, and the enable and ``scan_en`` nets are buffered
+   before the tree.
 3. The tree is built from the two clock roots alone. Its sinks are the gates'
    clock pins, the free registers and the SRAM clock pins, so no gate gets a
    subtree of its own. Both kinds of sink are clustered 12 within 100 um.
@@ -1110,24 +1111,31 @@ trial runs on the placement of run p19 (c2 to c5).
    the mean gets ``clkbuf_2`` stages in front of its clock pin.
 
 The size of a leaf follows from the clock slew limit of 150 ps at the typical
-corner. A ``sdlclkp_4`` reaches 150 ps at about 47 fF there. Twelve clock pins
-of about 2.4 fF and 80 um of box half-perimeter, routed at about 0.24 fF/um,
-load it with 29 fF and about 23 fF of wire at most, and the median part has
-four registers.
+corner. A ``sdlclkp_4`` reaches 150 ps at about 47 fF there. A part is
+accepted when its estimated load is at most 36 fF (about 125 ps), which
+leaves a fifth of the limit to routing: 2.4 fF for each clock pin (the
+largest scan flop of the kit) and 0.3 fF for each um of its box's half
+perimeter (about 0.24 fF/um on met3, with a quarter more for the tree over
+the box). At most 12 registers share a part, and the median part has four.
 
 The table gives the tree of ``core_clk`` at the exit of the tree step, with
-placement parasitics at ss, for the old structure (one subtree per gate, run
-p19) and the present one (trial c4).
+placement parasitics at ss (clock pin slew at tt), for the old structure
+(one subtree per gate, build p19) and the present one (build p20). The
+arrivals include the SRAM clock pins.
 
 =====================================  ==============  ==============
-Figure                                 p19             c4
+Figure                                 p19             p20
 =====================================  ==============  ==============
-register arrival, least to most        4.57 to 6.56    5.61 to 6.38
-register arrival spread                1.99 ns         0.77 ns
-mean insertion delay                   5.75 ns         6.03 ns
-port registers, furthest from mean     0.79 ns         0.49 ns
-hold buffers added by the stage        2,339           399 (c3)
+clock gates                            153             3,655
+arrival, least to most                 4.57 to 6.56    4.40 to 5.13
+arrival spread                         1.99 ns         0.73 ns
+mean register arrival                  5.75 ns         4.84 ns
+port registers, furthest from mean     0.79 ns (*)     0.25 ns
+register clock pins over 150 ps        704 (*)         0 (worst 125)
+hold buffers of the tree stage         2,339           291
 =====================================  ==============  ==============
+
+(*) at sign-off of the routed base.
 
 9.2 Timing Budgets
 ------------------
