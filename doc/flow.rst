@@ -318,8 +318,12 @@ cells, all above the 45 um minimum.
 
 The rows leave 1,982.88 - 2 x 416.54 - 200 = 949.80 um of core height
 besides the 200 um read channel, and 60% of it lies below row A. The
-channel therefore runs from 10.88 + 569.88 + 416.54 = 997.30 um to
-1,197.30 um. The 848 south pins are spread over the core width less 20 um
+channel would run from 10.88 + 569.88 + 416.54 = 997.30 um to
+1,197.30 um. Row A's top faces, which carry the read data, must then end
+0.8 um into a 6.9 um routing cell, within 0.3 um, on the 2.72 um row grid:
+the nearest such point puts them at 987.36 um (986.7 + 0.66), 9.94 um below
+the channel's start, since the router counts a cell that a macro covers in
+part as blocked. The 848 south pins are spread over the core width less 20 um
 at each end and 10 um between the eight groups, (2,985.86 - 40 - 70) / 847
 = 3.395 um apart before they are snapped to met2 tracks.
 

@@ -101,3 +101,12 @@ e6,5b18efa (4 threads),global route and repair,-0.012,-0.01,,519,,50663,,020
 e7,5b18efa with delay cells barred from setup repair (4 threads),global route and repair,-0.051,-1.17,,529,,50841,,020
 p19,5b18efa,routed base; sign-off (variant p19),-0.119,-0.150,0.031,519,0,50663,757802,020
 p19_eco,5b18efa (ECO stage on p19),ECO round on sign-off's parasitics with clock-leaf split and port-register step; sign-off,-1.369,-20.47,-1.022,,0,,,020
+c1,trial tree scripts before d4ecf90 on p19's placement (4 threads),clock tree: copies of 12 within 60 um with buffers every 150 um,-1.515,,,,,,,022
+c2,trial tree scripts before d4ecf90 on p19's placement (4 threads),clock tree: copies of 12 within 80 um; global route stopped on GRT-0029,0.009,,,,,,,022
+c3,trial tree scripts before d4ecf90 on p19's placement (4 threads),clock tree: branch sinks moved to leaves,0.005,,,,,,,022
+c4,trial tree scripts before d4ecf90 on p19's placement (4 threads),global route and repair: SRAM clock pins on leaf drivers,-0.356,,,678,,,,022
+c5,trial tree scripts before d4ecf90 with 5c5ab8c on p19's placement (4 threads),clock tree: early gates delayed; per-corner RC (stopped in global route),0.005,,,,,,,022
+c7,d4ecf90 with jumpers on p19's placement (4 threads),global route with jumpers before diodes; no repair in the route step,-0.652,,,709,,,,022
+c9,d4ecf90 on c7's tree,global route with CUGR (no repair): 33061 nets with overflow,,,,,,,,022
+p20a,a1bdf64,clock tree (stopped on DPL-0033: root buffers off the site grid),,,,,,,,022
+c10,917e4c4 floorplan trial on p20's netlist (4 threads),global route and repair: row A's channel face held within 0.3 um of its routing-cell residue,,,,221,,,,022
