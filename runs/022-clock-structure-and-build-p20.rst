@@ -107,6 +107,24 @@ which had stopped such a route in record 016. Jumpers move only the part of
 a net next to its gates, so 91% of the diodes stay, and the change is not
 in p20.
 
+Correlation
+-----------
+
+The correlation of p19 (``make correlation``) compares the global-route
+estimate with extraction, and a positive difference means that the
+estimate is the later or the larger. Its 500 worst paths read +4.35% at the
+mean and +11.25% at the worst, where the estimate put the wait list's
+``held_way1`` registers 1.8 ns later than extraction. Over the 9,869 nets
+longer than 100 um, the estimated capacitance is above the extracted one
+by 5.8% on nets of 100 to 300 um, 3.8% on nets of 300 to 1,000 um and
+4.8% on longer nets. The estimate is therefore pessimistic, not low, and
+the refit of the max table to p19 raises it (+12.12% worst and +5.22% at
+the mean on p19, as the table's commit says). The unit table fits the
+extracted nets on their routed lengths within 9.3%, so the bias lies in
+the global routes' lengths and layers against the detailed routes', which
+a unit table cannot centre. Centring it needs a fit of extraction against
+the global routes' length per layer, which is not done.
+
 Build p20
 ---------
 
