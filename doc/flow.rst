@@ -379,3 +379,9 @@ long-net capacitance     +4.56% (76.64 fF estimated, 73.30 fF             8%    
                          extracted, 9,869 nets)
 annotation               0 routed nets without extracted parasitics       none    PASS
 =======================  ===============================================  ======  =======
+
+The estimate is above extraction, by 5.8% in capacitance on nets of 100 to
+300 um and 3.8 to 4.8% on longer ones, while the unit table fits the
+extracted nets on their routed lengths within 9.3%. The bias therefore lies
+in the global routes' lengths and layers against the detailed routes', and a
+refit of the table to the routed nets cannot centre it (record 022).
