@@ -125,6 +125,22 @@ the global routes' lengths and layers against the detailed routes', which
 a unit table cannot centre. Centring it needs a fit of extraction against
 the global routes' length per layer, which is not done.
 
+The ECO stage without clock edits
+---------------------------------
+
+With the leaf splits and port-register buffers gone, the ECO stage ran
+once more on p19's routed base with sign-off's parasitics (``make -f
+flow/flow.mk eco ECO_ANTENNA_ROUNDS=0``, 4 threads, trial eco1). It added
+167 cells, resized 58, held the 63,320 others and routed 498 changed nets
+again, clean after the detailed route. Its own extraction read::
+
+    eco: before setup  -0.119 ns tns    -0.215 ns  hold   0.043 ns tns     0.000 ns  slew   728  cap    84
+    eco: after  setup  -0.837 ns tns    -1.124 ns  hold   0.077 ns tns     0.000 ns  slew    82  cap    14  drt      0  antenna   239
+
+Slew and capacitance fell by nine tenths and hold held, but setup lost
+0.72 ns through the rerouted nets, as in records 018 to 020, so the round
+still does not run in ``make signoff``. It was not signed off.
+
 Build p20
 ---------
 
@@ -159,5 +175,11 @@ global-route overflow                519             405
 The slack after global routing is read with the refitted max table,
 whose capacitance is up to 3.4% higher than p19's, so the two rows are
 not alike. The tree's figures are in the specification's clocking
-section. The detailed route had 202 markers after 16 passes
-(1 h 50 min) when this record was written.
+section. The detailed route is far slower than p19's: after 29 passes and
+3 h 7 min at 8 threads it still had 44 markers, where p19 was clean after
+40 passes in 1 h 35 min. From the 22nd pass on it ran in guide-tile passes
+of about four minutes on one thread. The session ended before the route
+did, so p20 has no routed database, no sign-off and no measured stage
+margins, and ``flow/stage_margins.csv`` keeps p19's. Whether the copies'
+enable and scan-enable nets, which add to the south band's crossing,
+make the route slower was not checked.

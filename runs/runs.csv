@@ -110,3 +110,4 @@ c7,d4ecf90 with jumpers on p19's placement (4 threads),global route with jumpers
 c9,d4ecf90 on c7's tree,global route with CUGR (no repair): 33061 nets with overflow,,,,,,,,022
 p20a,a1bdf64,clock tree (stopped on DPL-0033: root buffers off the site grid),,,,,,,,022
 c10,917e4c4 floorplan trial on p20's netlist (4 threads),global route and repair: row A's channel face held within 0.3 um of its routing-cell residue,,,,221,,,,022
+eco1,fc3dc94 ECO stage on p19's routed base with sign-off's parasitics (4 threads),ECO round without clock edits; its own extraction,-0.837,-1.124,0.077,,0,,,022

@@ -19,8 +19,10 @@ record 020, shown above):
 
 Build p20 (commit d93cee4, record 022) has the new clock structure and
 per-corner unit R and C. Its placement, tree and global route are
-complete; its detailed route and sign-off were still running when this
-README was written, so its sign-off figures are not in it.
+complete. Its detailed route had 44 markers left after 29 passes (3 h 7 min
+at 8 threads) when this commit was made, so p20 has no routed database and
+no sign-off figures, and a next build starts again from the present
+commit.
 
 ## Targets
 
@@ -80,7 +82,9 @@ Open, each in `signoff/pending` with its figure and cause:
 - Correlation of the path estimate (+11.25% in p19) and the record of
   sign-off figures (`runs/signoff.csv`).
 - The ECO stage loses timing through rerouted nets and is not part of
-  `make signoff` (record 020).
+  `make signoff`: without clock edits, on p19's base, it cut slew and
+  capacitance misses from 728 and 84 to 82 and 14 but moved setup from
+  -0.119 to -0.837 ns (trial eco1, record 022).
 - The last run is a measurement run (`STAGE_MARGIN_MEASURE=1`); a build with
   the margins enforced stops at placement until the margins are met.
 
