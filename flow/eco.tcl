@@ -376,7 +376,14 @@ proc clear_edge_wires {block} {
   puts "eco: wires of [llength $edge_nets] nets ending on a worker edge inside a pin removed"
 }
 
-clear_edge_wires $block
+# The wires are kept unless ECO_CLEAR_EDGES=1, and a pin that loses its
+# access points is handled by the route's retry below. On p19, trial eco2
+# routed clean without the clearing and read -0.965 ns at sign-off, where
+# eco1 with it read -1.122 ns (record 023).
+set clear_edges [expr {[info exists ::env(ECO_CLEAR_EDGES)] && $::env(ECO_CLEAR_EDGES) eq "1"}]
+if {$clear_edges} {
+  clear_edge_wires $block
+}
 
 # Nets that the source's last detailed route left with markers are routed
 # again from their pins. The round on p16 ended after 60 passes with four
@@ -479,7 +486,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {![repair_antennas -allow_congestion -diode_only]} {
     break
   }
-  clear_edge_wires $block
+  if {$clear_edges} {
+    clear_edge_wires $block
+  }
   route_detail $block $route_args
 }
 set antenna_nets  [check_antennas -report_file $antenna_report]
