@@ -120,14 +120,16 @@ proc drive_far_sinks {gate_tree free_tree max_um buffer_master} {
   puts "clock_balance: $macros SRAM clock pins and $far far free registers given a leaf driver"
 }
 
-# Clock buffers in series in front of an input pin, beside its cell
+# Clock buffers in series in front of an input pin, beside its cell. A net
+# named like a cell stops Yosys reading the final netlist (sign-off's
+# equivalence run on p21), so each stage's net takes a suffix.
 proc insert_stages {iterm master stem first count} {
   set block  [ord::get_db_block]
   set source [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   for {set stage $first} {$stage < $first + $count} {incr stage} {
     set buffer [odb::dbInst_create $block $master ${stem}_$stage]
-    set net    [odb::dbNet_create $block ${stem}_$stage]
+    set net    [odb::dbNet_create $block ${stem}_${stage}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net

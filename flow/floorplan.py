@@ -39,7 +39,11 @@ GAP_WEIGHTS   = (1.0, 1.0, 1.1, 1.65)   # share of the spare width per gap, west
 GCELL         = 6.9     # global routing cell, 15 met2 tracks, from the die origin
 GCELL_OVERLAP = 0.8     # how far a macro's channel face reaches into a routing cell
 CHANNEL       = 200.0   # read capture channel between the macro rows
-SOUTH_SHARE   = 0.6     # share of the remaining height below row A
+
+# Share of the remaining height below row A. The south band's height sets
+# the horizontal tracks across the child-port logic, where global routing
+# left 221 cells of overflow at 0.6 (p21) and 33 at 0.7 (trial f1).
+SOUTH_SHARE   = 0.7
 
 PIN_LAYER     = "met2"
 PIN_SIZE      = (0.28, 2.0)
