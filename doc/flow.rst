@@ -317,13 +317,17 @@ run p11 (76, 87, 98 and 185). That gives 66.5, 66.5, 73.1 and 109.7 um, and
 cells, all above the 45 um minimum.
 
 The rows leave 1,982.88 - 2 x 416.54 - 200 = 949.80 um of core height
-besides the 200 um read channel, and 60% of it lies below row A. The
-channel would run from 10.88 + 569.88 + 416.54 = 997.30 um to
-1,197.30 um. Row A's top faces, which carry the read data, must then end
+besides the 200 um read channel, and 70% of it lies below row A. The
+south band's height sets the horizontal tracks (met1 and met3) across the
+child-port logic, which every west-to-east net of the band crosses. At 60%
+global routing left 221 routing cells of overflow, 165 of them horizontal
+in that band (run p21), and at 70% it left 33 (trial f1, record 023). The
+channel would run from 10.88 + 664.86 + 416.54 = 1,092.28 um to
+1,292.28 um. Row A's top faces, which carry the read data, must then end
 0.8 um into a 6.9 um routing cell, within 0.3 um, on the 2.72 um row grid:
-the nearest such point puts them at 987.36 um (986.7 + 0.66), 9.94 um below
-the channel's start, since the router counts a cell that a macro covers in
-part as blocked. The 848 south pins are spread over the core width less 20 um
+the nearest such point puts them at 1,090.72 um (1,090.2 + 0.52), 1.56 um
+below the channel's start, since the router counts a cell that a macro
+covers in part as blocked. The 848 south pins are spread over the core width less 20 um
 at each end and 10 um between the eight groups, (2,985.86 - 40 - 70) / 847
 = 3.395 um apart before they are snapped to met2 tracks.
 

@@ -1309,14 +1309,18 @@ gives.
 ================  ================  ============================================================
 Region            y (um)            Contents
 ================  ================  ============================================================
-south band        0 to 571          every fabric interface, request pipeline, splitter, child
+south band        0 to 674          every fabric interface, request pipeline, splitter, child
                                     issue, completion ingress, host completion
-row A             571 to 987        parent banks 0 to 3 (west), lock way 0 (east)
-middle channel    987 to 1,200      read capture of every macro, lock compare, bank update
-row B             1,200 to 1,616    map 0 to 3 (west), lock way 1 (east, above way 0)
-north strip       1,616 to 2,004    APB slave, command channel, counters' read side, clock and
+row A             674 to 1,091      parent banks 0 to 3 (west), lock way 0 (east)
+middle channel    1,091 to 1,289    read capture of every macro, lock compare, bank update
+row B             1,289 to 1,706    map 0 to 3 (west), lock way 1 (east, above way 0)
+north strip       1,706 to 2,004    APB slave, command channel, counters' read side, clock and
                                     test pins
 ================  ================  ============================================================
+
+The south band takes 70% of the height that the macro rows and the channel
+leave, because its height sets the horizontal routing tracks across the
+child-port logic, through which the band's west-to-east nets pass.
 
 10.3 Macro Placement
 --------------------

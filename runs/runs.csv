@@ -111,3 +111,9 @@ c9,d4ecf90 on c7's tree,global route with CUGR (no repair): 33061 nets with over
 p20a,a1bdf64,clock tree (stopped on DPL-0033: root buffers off the site grid),,,,,,,,022
 c10,917e4c4 floorplan trial on p20's netlist (4 threads),global route and repair: row A's channel face held within 0.3 um of its routing-cell residue,,,,221,,,,022
 eco1,fc3dc94 ECO stage on p19's routed base with sign-off's parasitics (4 threads),ECO round without clock edits; its own extraction,-0.837,-1.124,0.077,,0,,,022
+p20,d93cee4,global route and repair; detailed route stopped at the session's end (44 markers after 29 passes),-0.047,,,405,,50890,,022
+p21,d2e708a,routed base; sign-off failed on a net named like its buffer (clock figures all pass),-0.161,-1.559,-0.002,221,0,50970,792520,023
+eco1s,fc3dc94 ECO trial eco1 on p19 signed off for timing (4 threads),ECO round without clock edits; sign-off timing,-1.122,,0.077,,0,,,023
+eco2,d4ff6d6 ECO stage on p19's routed base with sign-off's parasitics (4 threads),ECO round keeping wires at worker edges; sign-off timing,-0.965,,0.077,,0,,,023
+eco3,eco2 with setup repair without pin swaps; clones or buffer removal (4 threads),ECO round; sign-off timing,-2.421,,0.077,,0,,,023
+f1,d2e708a with the south band at 70% of the free height on p21's netlist (4 threads),global route and repair,-0.035,,,33,,,,023
