@@ -108,7 +108,8 @@ Every signal pin is a met2 rectangle 0.28 um wide and 2.0 um deep at the
 die edge, on a met2 track (0.46 um pitch, 0.23 um offset). The south edge
 carries the host and fabric interfaces, and the north edge the APB, clock,
 reset and test pins. The table gives the groups west to east with their
-spans in run p19, which match the pins of its routed database.
+spans, which the floorplan script has placed alike in every build since run
+p19 and which match the pins of p22's routed database.
 
 =================  ====  ====  =====================================  =========  =========
 Group              Edge  Pins  Order, west to east                    x from     x to
@@ -267,17 +268,18 @@ loop.
 7. Scan
 =======
 
-Every flip-flop is a scan flop (13,342 in run p19), and the macros are not in
+Every flip-flop is a scan flop (13,342 in run p22), and the macros are not in
 the chains. The chains are stitched by placement, so their lengths change
 with every build. No chain crosses clocks, so no lockup latch is needed. The
-table gives the chains of run p19.
+table gives the chains of run p22.
 
 ======  ========  ===============  ================  =====
 Chain   Clock     Input            Output            Flops
 ======  ========  ===============  ================  =====
-0       ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,864
-1       ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,859
-2 to 6  ``clk``   ``scan_in[i]``   ``scan_out[i]``   1,861 each
+0       ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,863
+1       ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,862
+2       ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,859
+3 to 6  ``clk``   ``scan_in[i]``   ``scan_out[i]``   1,861 each
 7       ``pclk``  ``scan_in[7]``   ``scan_out[7]``   314
 ======  ========  ===============  ================  =====
 

@@ -12,44 +12,42 @@ integration notes and the flow are in `doc/`.
 <img src="runs/020-route-p19.png" width="450" alt="routed raid_engine, run p19">
 
 The block is **not signed off**, and release 1.0 has not been cut. The last
-database put through sign-off is the routed base of build p19 (commit 5b18efa,
-record 020, shown above):
+routed database put through sign-off is the base of build p21 (commit
+d2e708a, record 023). Its sign-off failed on a fault of the flow, a clock
+stage's net named like its buffer, which stopped the netlist readers of
+seven checks; the fault is fixed in commit dc27c67:
 
-    SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL raid_engine (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, clocks; open: antenna, slack, electrical, record
 
-Build p20 (commit d93cee4, record 022) has the new clock structure and
-per-corner unit R and C. Its placement, tree and global route are
-complete. Its detailed route had 44 markers left after 29 passes (3 h 7 min
-at 8 threads) when this commit was made, so p20 has no routed database and
-no sign-off figures, and a next build starts again from the present
-commit.
+Build p22 (commit dc27c67, with the south band raised to 70% of the free
+height) was in detailed routing when this commit was made. The picture
+above is still p19's.
 
 ## Targets
 
 The table gives each target of the requirements against its measured
-result and names the run. Sign-off figures are those of p19's routed base.
+result and names the run. p21's figures are those that its sign-off could
+read, and the netlist checks of power and equivalence are p19's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Function, self-checking bench runs | BENCH PASS | pass, 14 of 14 items (RTL); synthesised and final netlists pass in p19 | `signoff run`, bench and gatesim |
-| Requests, burst, sustained and RAID-5 children per 100 cycles | 100, 400, 200, 200 | 100, 400, 200, 200 | bench |
-| First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
-| Mutants, coverage (lines, branches) | signoff's bars | 96.7% (control 90%); 100%, 99.8% | `signoff run`, p19 |
-| Equivalence, RTL match, structure, crossings | pass | pass | `signoff run`, p19 |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.119 ns (2 endpoints) in p19. p20: +0.539, +0.005 and -0.047 ns after placement, the tree and global routing | `signoff run`, p19; stage margins, p20 |
-| Hold 50 ps, fast corner too | met | met, +0.031 ns at ff | `signoff run`, p19 |
-| Clock pin slew at tt | 150 ps | 674.7 ps, 704 pins over in p19. p20 at the tree's exit: 125 ps worst, none over | `signoff run`, p19; `clock_report.tcl`, p20 |
-| Port registers from the clock mean | 0.5 ns | 0.792 ns in p19. p20 at the tree's exit: 0.25 ns | `signoff run`, p19; p20 |
-| Register clock arrival spread at ss | (plan: under 0.5 ns) | 1.99 ns (p19) to 0.73 ns (p20), at the tree's exit | `clock_report.tcl` |
-| Hold buffers of the tree stage | (plan: hundreds) | 2,339 (p19) to 291 (p20) | flow logs |
-| Slew, capacitance, fanout | Liberty and SDC | 728 slew and 84 capacitance pins over at ss in p19 | `signoff run`, p19 |
-| Antennas | clean | 227 nets in p19 | `signoff run`, p19 |
-| Global-route overflow | none | 519 (p19), 405 (p20), 221 (trial c10 with the present floorplan) | flow logs |
+| Requests, burst, sustained and RAID-5 children per 100 cycles | 100, 400, 200, 200 | 100, 400, 200, 200 | bench, p21 |
+| First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency`, p21 |
+| Mutants, coverage (lines, branches) | signoff's bars | 96.7% (control 90%); 100%, 99.8% | `signoff run`, p21 |
+| Equivalence, RTL match, structure, crossings | pass | pass in p19; not read in p21 (netlist fault) | `signoff run` |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.161 ns (30 endpoints, `cmd3_ready` to a head-gate copy's enable) in p21; p19 -0.119 ns | `signoff run`, p21 |
+| Hold 50 ps, fast corner too | met | -0.002 ns at ff on one scan path in p21 | `signoff run`, p21 |
+| Clock pin slew at tt | 150 ps | 113.0 ps (p19: 674.7 ps, 704 pins over) | `signoff run`, p21 |
+| Port registers from the clock mean | 0.5 ns | 0.370 ns (p19: 0.792 ns) | `signoff run`, p21 |
+| Slew, capacitance, fanout | Liberty and SDC | 21 slew pins over at ss, no capacitance pin (p19: 728 and 84) | `signoff run`, p21 |
+| Antennas | clean | 282 nets in p21 | `signoff run`, p21 |
+| Global-route overflow | none | 221 in p21; 33 in trial f1 and build p22 | flow logs |
 | Outline 3:2, area goal | 3:2, at most 6,024,100 um2 | 3,006.0 x 2,004.0 um, 6,024,024 um2 | `make check-floorplan` |
 | Starting utilisation | 46% | 46.0% | `flow/floorplan.py` |
 | Pin order, sides, layers, macro orientation | as specified | pass | `make check-floorplan` |
-| Router markers, DRC, LVS | none | none in p19 | `signoff run`, p19 |
-| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 44,745 after placement, 49,887 after the tree and 50,890 after global routing in p20, besides 12,837 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | p20 |
+| Router markers, DRC, LVS | none | none in p21 | `signoff run`, p21 |
+| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 50,151 after the tree and 50,970 after global routing in p21, besides 12,785 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | p21 |
 | Power (workload, tt) | reported | 144.4 mW, an estimate with the SRAMs' typical views (83.6 mW) | `signoff run`, p19 |
 | Static IR drop | 3% per rail | 0.42% (7.58 mV) | `signoff run`, p19 |
 | Correlation, 500 worst paths and long nets | 5%, 8% | +11.25% (fails), +4.56% | `make correlation`, p19 |
@@ -60,33 +58,28 @@ result and names the run. Sign-off figures are those of p19's routed base.
 
 ## Closed and open
 
-Done since p19 (record 022), each measured where the table says: the clock
-structure (every register at one depth, gates copied into local leaf
-drivers, 291 hold buffers against 2,339), the clock root buffers beside their pins, per-corner unit R and C,
-the fixed outline with its check, the corrected planned size, coverage in
-CI, the platform generator free of this block, the hand-off views (record
-021) and the interface document read against the testbench.
+Closed in p21 (record 023): every clock item of sign-off, with the clock
+structure of record 022 (clock pin slew 113 ps at tt, port registers within
+0.370 ns of the mean); slew and capacitance down to 21 slew pins; the
+detailed route clean in 1 h 36 min.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup: -0.119 ns at sign-off in p19 (`head_lanes[96]` to `cmd1_data[6]`).
-- Clocks: p19's sign-off read clock pin slew of 674.7 ps and port registers
-  0.792 ns from the mean. The new structure (p20) leaves the tree within
-  both limits at its exit; its sign-off has not run yet.
-- Slew and capacitance after routing: 728 and 84 pins in p19. p20 repairs
-  20% under the limits at global routing.
-- Antennas: 227 nets in p19, with about 12,800 diodes placed on the global
-  routes in every build; jumpers first cut the diodes by 9% (trial c7).
-- Global-route overflow: 405 in p20; 221 in trial c10, whose floorplan
-  change is committed after p20.
+- Setup: -0.161 ns at sign-off in p21, from `cmd3_ready` to the enable of
+  a head-gate copy, whose clock pin is a leaf earlier than the registers.
+- Hold: -0.002 ns at ff on one scan path in p21.
+- Slew: 21 pins on nets whose diodes came after the last slew repair.
+- Antennas: 282 nets in p21. Most of the 12,785 diodes sit on long
+  single-sink nets on met3, where no higher horizontal layer is free for a
+  jumper (record 023).
+- Global-route overflow: 33 in p22's global route (221 in p21).
 - Correlation of the path estimate (+11.25% in p19) and the record of
   sign-off figures (`runs/signoff.csv`).
-- The ECO stage loses timing through rerouted nets and is not part of
-  `make signoff`: without clock edits, on p19's base, it cut slew and
-  capacitance misses from 728 and 84 to 82 and 14 but moved setup from
-  -0.119 to -0.837 ns (trial eco1, record 022).
-- The last run is a measurement run (`STAGE_MARGIN_MEASURE=1`); a build with
-  the margins enforced stops at placement until the margins are met.
+- The ECO stage loses setup through nets that it routes again in the
+  child-port band (trials eco1 to eco3, record 023: -0.965 ns at best on
+  p19), so it is not part of `make signoff`.
+- The last runs are measurement runs (`STAGE_MARGIN_MEASURE=1`); a build
+  with the margins enforced stops at placement until the margins are met.
 
 ## Tools
 
