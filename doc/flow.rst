@@ -346,19 +346,22 @@ next build.
 
 A margin is the degradation measured on this block, the stage's exit slack
 less the sign-off setup slack of the same run. The table derives the
-present margins from p19, whose sign-off read -0.119 ns, and gives the
-margins that p19 ran with, which were measured on p16.
+present margins from p21, whose sign-off read -0.162 ns (record 023), and
+gives the margins that p21 and p22 ran with, which were measured on p19.
 
 =========  ==============  ============================  ===============
-Stage      Exit, p19       Margin                        p19 ran with
+Stage      Exit, p21       Margin                        p21 ran with
 =========  ==============  ============================  ===============
-place      +0.441 ns       0.441 + 0.119 = 0.560 ns      0.555 ns
-cts        +0.003 ns       0.003 + 0.119 = 0.122 ns      0.313 ns
-grt        -0.012 ns       -0.012 + 0.119 = 0.107 ns     -0.069 ns
+place      +0.474 ns       0.474 + 0.162 = 0.636 ns      0.560 ns
+cts        -0.033 ns       -0.033 + 0.162 = 0.129 ns     0.122 ns
+grt        -0.014 ns       -0.014 + 0.162 = 0.148 ns     0.107 ns
 =========  ==============  ============================  ===============
 
-Against the new margins each exit of p19 falls short by its sign-off miss,
-0.119 ns, and a build that meets sign-off at zero slack meets them exactly.
+Against the new margins each exit of p21 falls short by its sign-off miss,
+0.162 ns, and a build that meets sign-off at zero slack meets them exactly.
+The degradation from global routing to sign-off grew from 0.107 to
+0.148 ns with the new clock structure. The placement margin is also the
+placement repair's setup margin, so the next build repairs to 0.636 ns.
 
 7. Correlation
 ==============
@@ -371,21 +374,24 @@ worst setup endpoints of the estimate and compares each one's arrival, and
 it compares the mean wire capacitance of the signal nets routed longer than
 100 um. A positive difference means the estimate is later or larger than
 the extraction. Every routed net must carry extracted parasitics, and any
-FAIL ends the target with an error. The table gives the figures of p19's
-base.
+FAIL ends the target with an error. The table gives the figures of p21's
+base (the database with its clock stages' nets renamed, record 023).
 
 =======================  ===============================================  ======  =======
-Figure                   p19                                              Limit   Verdict
+Figure                   p21                                              Limit   Verdict
 =======================  ===============================================  ======  =======
-path arrival             worst +11.25% at ``held_way1[1]`` of the wait    5%      FAIL
-                         list, mean +4.35%, 63.6% of 500 within 5%
-long-net capacitance     +4.56% (76.64 fF estimated, 73.30 fF             8%      PASS
-                         extracted, 9,869 nets)
+path arrival             worst +11.93% at ``stage1_rest7[2]`` of the      5%      FAIL
+                         geometry unit, mean +4.51%, 63.4% of 500
+                         within 5%
+long-net capacitance     +5.15% (80.24 fF estimated, 76.31 fF             8%      PASS
+                         extracted, 10,344 nets)
 annotation               0 routed nets without extracted parasitics       none    PASS
 =======================  ===============================================  ======  =======
 
-The estimate is above extraction, by 5.8% in capacitance on nets of 100 to
-300 um and 3.8 to 4.8% on longer ones, while the unit table fits the
-extracted nets on their routed lengths within 9.3%. The bias therefore lies
-in the global routes' lengths and layers against the detailed routes', and a
-refit of the table to the routed nets cannot centre it (record 022).
+The estimate is above extraction, as in p19 (+11.25% worst, +4.35% mean),
+while the unit table fits the extracted nets on their routed lengths within
+9.7%. The bias therefore lies in the global routes' lengths and layers
+against the detailed routes', and a refit of the table to the routed nets
+cannot centre it (record 022). Scaling the estimate down by its mean
+difference would leave 494 of p21's 500 paths within 5% and the worst at
+7.4%, so centring alone does not meet the target either.

@@ -12,9 +12,10 @@ Its function, ports and registers are given in RAID Mapping Engine
 Specification and RAID Mapping Engine Interface. These notes give what the
 chip needs to place, connect, time and power the block.
 
-The figures come from the routed base of run p19 (commit 5b18efa, record
-020), the database that ``make views`` hands over. The block is not signed
-off, and its open items are listed in section 9.
+The figures come from the routed base of run p21 (commit d2e708a, record
+023), read with its clock stages' nets renamed (variant p21r), where a
+table does not name run p19. The block is not signed off, and its open
+items are listed in section 9.
 
 2. Views
 ========
@@ -109,7 +110,7 @@ die edge, on a met2 track (0.46 um pitch, 0.23 um offset). The south edge
 carries the host and fabric interfaces, and the north edge the APB, clock,
 reset and test pins. The table gives the groups west to east with their
 spans, which the floorplan script has placed alike in every build since run
-p19 and which match the pins of p22's routed database.
+p19 and which match the pins of p21's routed database.
 
 =================  ====  ====  =====================================  =========  =========
 Group              Edge  Pins  Order, west to east                    x from     x to
@@ -157,14 +158,14 @@ both        both      40.0 ns  shift  1.20 ns            0.05 ns
 
 Each clock port drives one ``clkbuf_16`` 20 um inside the core below its
 pin, and the tree starts at that buffer. The next table gives the mean clock
-arrival at the registers in sign-off of run p19, from which every port
+arrival at the registers in sign-off of run p21, from which every port
 budget counts.
 
 ========  ============  ============  ============
 Clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-core_clk  5.526 ns      3.090 ns      2.032 ns
-apb_clk   2.417 ns      1.340 ns      0.897 ns
+core_clk  4.464 ns      2.503 ns      1.645 ns
+apb_clk   1.942 ns      1.082 ns      0.716 ns
 ========  ============  ============  ============
 
 4.2 Port Budgets
@@ -287,7 +288,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock ports run at
 25 MHz. ``test_mode`` makes both reset synchronisers pass their reset port
 straight through, and ``scan_en`` opens every clock gate through its test
 enable. ``scan_out`` has no meaning in ``func`` mode. The shift simulation
-of p19's routed base passes on all eight chains (record 020).
+of p21's routed base passes on all eight chains (record 023).
 
 8. Power
 ========
@@ -316,22 +317,24 @@ straps above it.
 ---------------------
 
 The power is analysed at tt_025C_1v80 on the workload run of the testbench
-(91,894 ns). The table gives the figures of run p19's sign-off.
+(91,894 ns). The table gives the figures of run p21's sign-off.
 
 ===========================  ==========
-Figure                       Run p19
+Figure                       Run p21
 ===========================  ==========
-total                        144.4 mW
+total                        162.5 mW
 macros (estimate)            83.6 mW
-clock network                22.3 mW
-sequential cells             19.1 mW
-combinational cells          19.4 mW
-static IR drop, ``VDD``      7.58 mV (0.42%)
-static IR drop, ``VSS``      7.52 mV (0.42%)
+clock network                39.5 mW
+sequential cells             19.2 mW
+combinational cells          20.1 mW
+static IR drop, ``VDD``      9.04 mV (0.50%)
+static IR drop, ``VSS``      8.80 mV (0.49%)
 ===========================  ==========
 
 The macros' figure comes from their typical Liberty and is an estimate, and
-it is 58% of the total. The static IR drop is solved at 1.8 V with the
+it is 51% of the total. The clock network draws 39.5 mW against 22.3 mW in
+run p19, because every clock gate is copied into local leaf drivers and the
+tree is balanced with more buffers. The static IR drop is solved at 1.8 V with the
 instance powers of the workload run, with each met5 strap fed near its west
 and east ends only. The limit is 3% per rail, and the block has no partition
 to share it with.
@@ -340,27 +343,26 @@ to share it with.
 =============
 
 The block is not signed off. The table gives each open item with its figure
-in the routed base of run p19 (record 020). The ECO round of p19 was worse
-than the base on setup, hold and clock skew, so it is not handed over.
+in the routed base of run p21 (record 023). The ECO stage lost setup in
+every round on a routed database, so it is not handed over.
 
 ===================================  ==================================================  ==================
-Item                                 Run p19                                             Limit
+Item                                 Run p21                                             Limit
 ===================================  ==================================================  ==================
-setup at ss_100C_1v60                -0.119 ns on 2 of 27,302 endpoints (-0.150 ns in    0 ns
-                                     all), ``u_child_issue/head_lanes[96]`` to
-                                     ``cmd1_data[6]``
-port registers from the clock mean   0.792 ns early, 174 of 662 over the limit           0.5 ns
-clock pin slew at tt_025C_1v80       674.7 ps, 704 of 13,342 pins over                   150 ps
-clock skew, core_clk at ss           1.949 ns                                            reported
-slew and capacitance at ss           728 and 84 pins over, no repair after detailed      Liberty and SDC
-                                     routing
-antennas                             227 nets                                            none
-path delay correlation               +11.25% worst (mean +4.35%)                         5%
-placed cells                         50,663 besides taps, fill and 12,715 antenna        about 35,000
+setup at ss_100C_1v60                -0.162 ns on 30 of 30,870 endpoints (-1.728 ns in   0 ns
+                                     all), ``cmd3_ready`` to the enable of a copy of
+                                     ``u_child_issue/u_head_gate``
+hold at ff_n40C_1v95                 -0.002 ns on one scan path                          0 ns
+slew at ss                           21 pins over, on nets whose diodes came after the   Liberty and SDC
+                                     last slew repair
+antennas                             282 nets                                            none
+path delay correlation               +11.93% worst (mean +4.51%)                         5%
+placed cells                         50,970 besides taps, fill and 12,785 antenna        about 35,000
                                      diodes
 sign-off record                      no row in ``runs/signoff.csv``                      one row
 SRAM views                           typical only, macro timing and power estimated      all corners
 ===================================  ==================================================  ==================
 
-Until the port-register item is closed, a port register can be clocked up to
-0.792 ns before the mean arrival from which the budgets of section 4.2 count.
+The port registers are clocked within 0.371 ns of the mean arrival from
+which the budgets of section 4.2 count, inside the 0.5 ns that sign-off
+allows.

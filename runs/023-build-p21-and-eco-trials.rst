@@ -62,6 +62,76 @@ global-route stage (420 diodes in those rounds), such as
 ``u_geometry/u_high_divider7/_1813_``, an ``o21ai_0`` that drives one
 register 300 um away with ten diodes (3.765 ns at ss).
 
+p21 with its nets renamed
+-------------------------
+
+To read the checks that the fault had stopped, the 215 nets of p21's
+``6_final.odb`` that were named like a cell (the free-tree stages and the
+delay stages of early gates) took the suffix ``_out`` in a copy (variant
+p21r), with the GDS and the synthesised netlist unchanged. The rename is
+the one that commit dc27c67 makes in the flow, and it moves no shape.
+``signoff run ... -D variant=p21r`` (6 threads) read::
+
+    SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, electrical, record
+
+Equivalence, structure, crossings, gate-level simulation, power, IR drop,
+parasitics and clocks passed. Setup read -0.162 ns (30 endpoints, -1.728 ns
+in all), hold -0.002 ns, 21 slew pins and 282 antenna nets, as above. The
+workload's power at tt is 162.5 mW, of which the macros' estimate is
+83.6 mW and the clock network 39.5 mW (p19: 144.4 and 22.3 mW), since the
+clock gates' copies and the balanced tree add buffers. The static IR drop
+is 9.04 mV (0.50%).
+
+``make checks`` on p21r passed the scan shift on all eight chains and the
+four-state reset runs on the RTL and the netlist, and failed each broken
+copy, as it must. The correlation failed as in p19::
+
+    correlation: 500 endpoints, arrival estimated against extracted: mean +4.51%, worst +11.93% at u_geometry/stage1_rest7[2]$_DFF_P_/D, 63.4% within 5%
+    FAIL path delay: worst difference +11.93% against a limit of 5%, 0 of 500 endpoints not found after routing
+    PASS net capacitance: difference of the means +5.15% against a limit of 8%, 0 nets missing after global routing
+
+Scaling every estimate down by the mean difference would leave 494 of the
+500 paths within 5% and the worst at +7.4%, so a centred table alone would
+not meet the target. The stage margins in ``flow/stage_margins.csv`` are
+now p21's degradations to this sign-off (0.636, 0.129 and 0.148 ns), and
+the next build repairs placement to the first of them.
+
+``make views VIEWS_DB=... VIEWS_GDS=...`` on p21r wrote every view into
+``build/views`` (GDS, LEF with 951 signal pins and both met5 supply pins,
+the netlists, SPEF and a Liberty model per corner, both SDCs), each
+model in a session of its own. The sessions behind the models read::
+
+    slow, inputs undriven: worst slack max -0.15;worst slack min 0.16
+    typical, inputs undriven: worst slack max 3.10;worst slack min 0.01
+    fast, inputs undriven: worst slack max 4.36;worst slack min -0.00
+
+Build p22
+---------
+
+p22 is ``STAGE_MARGIN_MEASURE=1 make signoff THREADS=8`` on commit dc27c67:
+the south band at 70% and the stages' net names. Through global routing it
+equals trial f1 (+0.543, +0.058 and -0.035 ns at the stage exits, 33 cells
+of overflow). Its detailed route was slower than p21's in spite of the
+lower overflow::
+
+    [INFO DRT-0199]   Number of violations = 83811.
+    [INFO DRT-0199]   Number of violations = 52986.
+    ...
+    [INFO DRT-0199]   Number of violations = 351.
+    [INFO DRT-0199]   Number of violations = 869.
+    [INFO DRT-0199]   Number of violations = 165.
+    ...
+    [INFO DRT-0199]   Number of violations = 144.
+
+After 26 passes and 2 h 53 min it still had 144 markers, met1 and met2
+shorts and spacing between x = 1,600 and 1,750 um and y = 100 and 175 um
+(the report of the 20th pass), in the child-issue logic at the bottom of
+the band, and each pass then ran for 15 minutes or more on one thread. The
+session ended before the route did, so p22 has no routed database and no
+sign-off. The markers lie in one cluster of pins of dense cells rather than
+in routing cells with overflow, which the global route no longer shows
+there, and their cause was not found.
+
 Antenna diodes by net
 ---------------------
 
@@ -174,3 +244,17 @@ global-route demand            705,949         655,418
 
 The change is in commit dc27c67, with the clock stages' net names, and
 build p22 runs it.
+
+Not run or not checked
+----------------------
+
+- No ``make signoff`` of commit dc27c67 or later completed, so there is no
+  ``runs/signoff.csv``, no release run and no tag ``v1.0``.
+- The ECO stage was not run on p21. Every trial on p19 lost setup.
+- The 21 slew pins could be repaired after the last antenna round of the
+  global-route stage, but that was not tried.
+- Whether p22's markers come from the copies of the clock gates or from the
+  cells' pin access was not found.
+- p21r is a copy of p21 with renamed nets. A clean build of a commit that
+  holds the rename in its flow, with the south band at 60%, was not run,
+  so it is not shown that such a build gives the same database.
