@@ -126,9 +126,9 @@ lower overflow::
 After 26 passes and 2 h 53 min it still had 144 markers, met1 and met2
 shorts and spacing between x = 1,600 and 1,750 um and y = 100 and 175 um
 (the report of the 20th pass), in the child-issue logic at the bottom of
-the band, and each pass then ran for 15 minutes or more on one thread. The
-session ended before the route did, so p22 has no routed database and no
-sign-off. The markers lie in one cluster of pins of dense cells rather than
+the band, and each pass then ran for 15 minutes or more on one thread. It
+was stopped after 29 passes and 3 h 7 min, at 72 markers, to land this
+record, so p22 has no routed database and no sign-off. The markers lie in one cluster of pins of dense cells rather than
 in routing cells with overflow, which the global route no longer shows
 there, and their cause was not found.
 

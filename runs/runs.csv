@@ -118,4 +118,4 @@ eco2,d4ff6d6 ECO stage on p19's routed base with sign-off's parasitics (4 thread
 eco3,eco2 with setup repair without pin swaps; clones or buffer removal (4 threads),ECO round; sign-off timing,-2.421,,0.077,,0,,,023
 f1,d2e708a with the south band at 70% of the free height on p21's netlist (4 threads),global route and repair,-0.035,,,33,,,,023
 p21r,d2e708a (p21's routed base with 215 nets named like a cell renamed),sign-off of the routed base: OPEN (antenna; slack; electrical; record),-0.162,-1.728,-0.002,221,0,50970,792520,023
-p22,dc27c67,detailed route stopped at the session's end (144 markers after 26 passes),-0.035,,,33,,,,023
+p22,dc27c67,detailed route stopped at 72 markers after 29 passes (3 h 7 min),-0.035,,,33,,,,023

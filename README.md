@@ -21,9 +21,9 @@ renamed and no shape moved (variant p21r):
     SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, electrical, record
 
 Commit dc27c67 fixes the names in the flow and raises the south band to 70%
-of the free height. Its build, p22, was still in detailed routing (144
-markers after 26 passes) when the session ended, so no `make signoff` of
-the present commit has completed and the release waits for one.
+of the free height. Its build, p22, was stopped in detailed routing at 72
+markers after 29 passes (3 h 7 min), so no `make signoff` of the present
+commit has completed and the release waits for one.
 
 ## Targets
 
@@ -78,7 +78,7 @@ Open, each in `signoff/pending` with its figure and cause:
   extraction, and centring it would still leave +7.4%.
 - The record of sign-off figures (`runs/signoff.csv`) and release 1.0 wait
   for a completed `make signoff` of the present commit. p22's detailed
-  route stalled at 144 markers in the child-issue logic.
+  route ran slowly on a cluster of markers in the child-issue logic.
 - The ECO stage loses setup through nets that it routes again in the
   child-port band (trials eco1 to eco3, record 023: -0.965 ns at best on
   p19), so it is not part of `make signoff`.
