@@ -17,11 +17,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 
-# Slew and capacitance
-# Extraction raised the slew of p19's violating drivers to 1.09 times the
-# global-route estimate at the median and 1.16 at the 90th percentile, on
-# nets whose diodes were already placed, so the repair aims 20% under the
-# limits.
+source $::env(FLOW_SCRIPTS)/stage_margin.tcl
+
+# Slew and capacitance, before setup, so that setup is repaired on drivers
+# that meet their limits. Extraction raised the slew of p19's violating
+# drivers to 1.09 times the global-route estimate at the median and 1.16 at
+# the 90th percentile, on nets whose diodes were already placed, so the
+# repair aims 20% under the limits.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 estimate_parasitics -global_routing
@@ -30,7 +32,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup
+# Setup, up to the stage margin that the check below demands. With a
+# target of 0.0 ns run p21 left -0.014 ns here against 0.107 ns (record 023).
+set ::env(SETUP_SLACK_MARGIN) [stage_margin grt]
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
@@ -40,11 +44,36 @@ global_route -end_incremental
 # Antennas of the nets that the repair changed
 repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion -diode_only
 check_placement -verbose
+
+# Slew and capacitance again, with the diodes' load counted. In run p21
+# the slew repair came before this stage's last diodes, and sign-off found
+# 21 slew pins on nets that took diodes after it (record 023).
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Hold on the global routes. The last hold repair was after the tree, on
+# placement estimates, and sign-off of p21r found one scan path at
+# -0.002 ns at the fast corner (record 023).
+# Hold repair keeps each path's setup slack above the setup margin, which
+# returns to 0.0 ns, as after the tree.
+set ::env(SETUP_SLACK_MARGIN) 0.0
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Antennas of the nets that the slew and hold repairs changed. Their new
+# nets are short, so their diodes add little load.
+repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 
 # Margin
 estimate_parasitics -global_routing
-source $::env(FLOW_SCRIPTS)/stage_margin.tcl
 check_stage_margin grt
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

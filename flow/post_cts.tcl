@@ -49,6 +49,12 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 
+# Setup is repaired up to the stage margin, which the check at the end of
+# this stage demands; with a target of 0.0 ns run p21 left -0.033 ns here
+# against its margin of 0.122 ns (record 023).
+source $::env(FLOW_SCRIPTS)/stage_margin.tcl
+set ::env(SETUP_SLACK_MARGIN) [stage_margin cts]
+
 repair_timing_helper -skip_last_gasp
 
 source $::env(FLOW_SCRIPTS)/legalise.tcl
@@ -66,6 +72,9 @@ if {[remove_rebuffer_chains 3]} {
   repair_timing_helper -setup -skip_last_gasp
 }
 
+# Hold repair keeps each path's setup slack above the setup margin, so
+# the margin returns to 0.0 ns here, as in run p21.
+set ::env(SETUP_SLACK_MARGIN) 0.0
 repair_timing_helper -hold
 
 source $::env(FLOW_SCRIPTS)/legalise.tcl
@@ -73,5 +82,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-source $::env(FLOW_SCRIPTS)/stage_margin.tcl
 check_stage_margin cts
