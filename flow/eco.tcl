@@ -227,6 +227,8 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # nets, repairs antennas and puts the fill back.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   repair_design -verbose
+  source $::env(FLOW_SCRIPTS)/slew_residue.tcl
+  repair_slew_residue
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR) ne "0"} {
     repair_timing -setup -setup_margin $setup_margin -verbose
   }

@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 
 source $::env(FLOW_SCRIPTS)/stage_margin.tcl
+source $::env(FLOW_SCRIPTS)/slew_residue.tcl
 
 # Slew and capacitance, before setup, so that setup is repaired on drivers
 # that meet their limits. Extraction raised the slew of p19's violating
@@ -28,6 +29,7 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 estimate_parasitics -global_routing
 repair_design_helper
+repair_slew_residue
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -50,6 +52,7 @@ check_placement -verbose
 # 21 slew pins on nets that took diodes after it (record 023).
 estimate_parasitics -global_routing
 repair_design_helper
+repair_slew_residue
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
