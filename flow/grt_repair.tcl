@@ -47,9 +47,10 @@ global_route -end_incremental
 repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion -diode_only
 check_placement -verbose
 
-# Slew and capacitance again, with the diodes' load counted. In run p21
-# the slew repair came before this stage's last diodes, and sign-off found
-# 21 slew pins on nets that took diodes after it (record 023).
+# Slew and capacitance again, with the diodes' load counted: the diodes
+# above came after the first repair. (Run p21's 21 slew pins at sign-off
+# were on two constant drivers, which repair_slew_residue handles; see
+# slew_residue.tcl.)
 estimate_parasitics -global_routing
 repair_design_helper
 repair_slew_residue
