@@ -157,9 +157,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/legalise.tcl
 
 # In p7 the detailed route reached no marker after 46 iterations, then the
 # antenna repair after it added 4,174 diodes and the route started again from
-# 83,570 markers (record 013). The route now ends at its first clean pass;
-# the antennas are repaired on the global routes, and any left by the
-# detailed route go to the ECO stage (flow/eco.tcl).
+# 83,570 markers (record 013), since the global routes then had 4,174
+# antenna nets. The antennas are now repaired on the global routes first,
+# and the few left by the detailed route get diodes in a stage of their own
+# with every routed cell locked (flow/drt_antenna.tcl, run by flow/flow.mk),
+# in place of the stock repair.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export USE_FILL             = 1
 export SKIP_REPORT_METRICS  = 1

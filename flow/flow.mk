@@ -101,7 +101,18 @@ $(FLOW_RESULTS)/5_1_grt.repaired: $(FLOW_RESULTS)/5_1_grt.odb
 	mv $@.tmp $@
 
 route: global-route
+	$(FLOW_ORFS) $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) -f $(FLOW_MK) $(FLOW_RESULTS)/5_2_route.antennas
 	$(FLOW_ORFS) route
+
+# Diodes for the detailed routes that still break an antenna rule, in a
+# session of its own that rewrites 5_2_route.odb (drt_antenna.tcl).
+$(FLOW_RESULTS)/5_2_route.antennas: $(FLOW_RESULTS)/5_2_route.odb
+	rm -f $@.tmp
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/drt_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antennas > /dev/null
+	test -f $@.tmp || (tail -20 $(FLOW_LOGS)/5_2_route_antennas.log; echo "drt_antenna.tcl did not finish"; exit 1)
+	grep "^drt_antenna" $(FLOW_LOGS)/5_2_route_antennas.log
+	mv $@.tmp $@
 
 final: route
 	$(FLOW_ORFS) finish
