@@ -229,8 +229,15 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   repair_design -verbose
   source $::env(FLOW_SCRIPTS)/slew_residue.tcl
   repair_slew_residue
+  # ECO_SETUP_SIZING=1 lets the setup repair resize cells only: no buffer,
+  # pin swap, clone or buffer removal, so that the nets that it changes are
+  # only those of the resized cells.
+  set setup_moves {}
+  if {[info exists ::env(ECO_SETUP_SIZING)] && $::env(ECO_SETUP_SIZING) eq "1"} {
+    set setup_moves {-skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+  }
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR) ne "0"} {
-    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_moves -verbose
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
 }

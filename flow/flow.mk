@@ -132,14 +132,16 @@ ECO_INPUTS   = $(wildcard $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_*) \
 
 # Scratch knobs: ECO_DRT_END_ITERATION caps each detailed route, and
 # ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty). ECO_REPAIR=0 skips
-# the timing and electrical repair, and ECO_SETUP_REPAIR=0 the setup repair
-# alone. ECO_CLEAR_EDGES=1 routes again the nets whose wires end on a
-# router worker's edge inside a pin.
+# the timing and electrical repair, ECO_SETUP_REPAIR=0 the setup repair
+# alone, and ECO_SETUP_SIZING=1 limits the setup repair to resizing.
+# ECO_CLEAR_EDGES=1 routes again the nets whose wires end on a router
+# worker's edge inside a pin.
 ECO_DRT_END_ITERATION ?=
 ECO_ANTENNA_ROUNDS    ?=
 ECO_REPAIR            ?=
 ECO_SETUP_REPAIR      ?=
 ECO_SETUP_MARGIN      ?=
+ECO_SETUP_SIZING      ?=
 ECO_CLEAR_EDGES       ?=
 
 # Sign-off's parasitics of the source, one SPEF a corner, when it has been
@@ -155,7 +157,7 @@ eco:
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
 	ECO_SOURCE=$(ECO_SOURCE) \
 	  ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLEAR_EDGES=$(ECO_CLEAR_EDGES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SIZING=$(ECO_SETUP_SIZING) ECO_CLEAR_EDGES=$(ECO_CLEAR_EDGES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
