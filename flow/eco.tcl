@@ -225,7 +225,16 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 #
 # ECO_REPAIR=0 leaves the cells as they are, for a round that only renames
 # nets, repairs antennas and puts the fill back.
+#
+# In this OpenROAD a resize marks its nets dirty in the global router, and
+# with no global route in the session that stops the program (signal 11 in
+# grt::GlobalRouter::addDirtyNet, trials e24 and e24b on p24, record 024).
+# The repair therefore runs inside an incremental global route, which a
+# scratch session on p24's base ran through (record 024). grt_pre.tcl sets
+# the routing layers and adjustments first.
+source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
+  global_route -start_incremental
   repair_design -verbose
   source $::env(FLOW_SCRIPTS)/slew_residue.tcl
   repair_slew_residue
@@ -240,6 +249,7 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
     repair_timing -setup -setup_margin $setup_margin {*}$setup_moves -verbose
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  global_route -end_incremental
 }
 
 foreach net $held_nets {
@@ -425,8 +435,7 @@ puts "eco: wires of $cleared of [dict size $marked_nets] nets with router marker
 # incremental session rebuilds its routes from stored guides that miss some
 # pins (GRT-0304, then GRT-0703), and did not close within 5 minutes. A
 # list of nets (set_nets_to_route) leaves the antenna repair without the
-# other nets, where it crashes.
-source $::env(FLOW_SCRIPTS)/grt_pre.tcl
+# other nets, where it crashes. grt_pre.tcl was sourced before the repair.
 
 # Ten rounds of extra iterations are run. Of 50, the first 24 took 4
 # minutes for 3,194 nets, each slower than the last, and the overflow that
