@@ -134,8 +134,10 @@ from 83,570 markers in run p7, when the global routes had no diodes and
 4,174 nets broke a rule; on p21's routed base, with the diodes of the
 global routes in place, one round added 777 diodes, the route went from
 8,199 markers to none in 28 minutes at 4 threads, and antenna nets fell
-from 282 to 39 (trial a1, record 024). The finish stage adds metal fill and
-writes ``6_final.odb``, the GDS and a SPEF.
+from 282 to 39 (trial a1, record 024). In build p25 three rounds took 189
+antenna nets to 14, 6 and 2 in 1 h 27 min at 8 threads, each routed clean,
+and cost 0.061 ns of setup at sign-off (record 024). The finish stage adds
+metal fill and writes ``6_final.odb``, the GDS and a SPEF.
 
 2.6 ECO Stage
 -------------
@@ -389,6 +391,16 @@ The degradation from global routing to sign-off grew from 0.107 to
 0.148 ns with the new clock structure. The placement margin is also the
 placement repair's setup margin, so the next build repairs to 0.636 ns.
 
+Build p25 (commit 36b8c87, record 024) ran with these margins. Its exits
+were +0.332, +0.137 and +0.095 ns and its sign-off read -0.296 ns, so it
+measured degradations of 0.628, 0.433 and 0.391 ns. The file keeps p21's
+margins, which p25 ran with: placement repair did not reach 0.636 ns, and
+the larger loss after the tree and global routing in p25 is that of its
+worst path, ``head_lanes[97]`` to ``cmd0_data[11]``, which had at least
++0.095 ns on the global routes and -0.296 ns at sign-off through
+undersized cells (a ``nor2_1`` and an ``o22ai_1`` of over 1.1 ns each),
+with 0.061 ns of it from the antenna stage.
+
 7. Correlation
 ==============
 
@@ -401,7 +413,10 @@ it compares the mean wire capacitance of the signal nets routed longer than
 100 um. A positive difference means the estimate is later or larger than
 the extraction. Every routed net must carry extracted parasitics, and any
 FAIL ends the target with an error. The table gives the figures of p21's
-base (the database with its clock stages' nets renamed, record 023).
+base (the database with its clock stages' nets renamed, record 023). On
+p25's base (record 024) the path arrival read +11.16% worst, +4.69% mean
+and 57.6% of 500 within 5% (FAIL), and the long-net capacitance +6.89%
+(PASS).
 
 =======================  ===============================================  ======  =======
 Figure                   p21                                              Limit   Verdict

@@ -128,18 +128,58 @@ route, in a session of its own), up to three rounds.
 Build p25: the antenna stage
 ----------------------------
 
-p25 builds commit 36b8c87, which adds the antenna stage to p24's flow. Its
+p25 built commit 36b8c87, which adds the antenna stage to p24's flow. Its
 stages up to the detailed route repeated p24's exactly (the same stage
 slacks and the same marker counts pass by pass), as expected at a fixed
-thread count. The stage's first round put 413 diodes on p24's 189
-antenna nets and routed them clean; 14 antenna nets were left::
+thread count; its detailed route took 1 h 33 min. The antenna stage then
+ran three rounds in 1 h 27 min, each routed clean::
 
     drt_antenna: round 0, 189 antenna nets on the detailed routes
     drt_antenna: round 1, 413 diodes, 189 nets to route again
     drt_antenna: round 1, 0 router markers, 14 antenna nets
     drt_antenna: round 2, 75 diodes, 57 nets to route again
+    drt_antenna: round 2, 0 router markers, 6 antenna nets
+    drt_antenna: round 3, 42 diodes, 19 nets to route again
+    drt_antenna: round 3, 0 router markers, 2 antenna nets
+    drt_antenna: 2 antenna nets left after 3 rounds
 
-At this record's writing the second round was routing.
+Its routes took 29, 28 and 20 minutes at 8 threads. The layout picture
+of p25's final database is ``runs/024-route-p25.png``. The two nets left are
+``u_map_lookup/port0_address[3]`` on met3 into an SRAM address pin (ratio
+8,936.80 against 8,338.04) and ``u_child_issue/net2876`` on met3 (450.89
+against 400).
+
+``make signoff``'s own sign-off run on p25 (8 threads) was killed by the
+system (signal 9) about 20 minutes in, while a second sign-off run and ECO
+trial e24c shared the machine and its memory was nearly used up; it left
+no verdict. The project's checks that ``make signoff`` runs after it ran
+to their end: the scan-shift simulation passed on all eight chains (1,863,
+1,862, 1,859, 1,861 x 4 and 314 flops) and rejected both broken copies,
+the four-state runs passed on the RTL and the netlist, and correlation
+failed on path delay (mean +4.69%, worst +11.16% at
+``u_geometry/stage1_quotient7[4]``, 57.6% of 500 endpoints within 5%) and
+passed on net capacitance (+6.89%). The second run on the same results
+(``signoff run --record``, 4 threads), with the pending list of the
+present commit (the electrical and record rows taken out, the antenna row
+given p25's figure), read::
+
+    SIGNOFF OPEN raid_engine (not signed off): 26 passed; open: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+============================  ==============  ==============
+Figure                        p24             p25
+============================  ==============  ==============
+setup, func, ss               -0.235 ns       -0.296 ns
+endpoints missing setup, TNS  8, -0.893 ns    8, -0.964 ns
+hold, ff                      +0.080 ns       +0.078 ns
+slew, capacitance pins        0, 0            0, 0
+antenna nets                  189             2
+============================  ==============  ==============
+
+The rounds cost 0.061 ns of setup. The worst path now starts at
+``u_child_issue/head_lanes[97]`` and ends at the same port register,
+``cmd0_data[11]``, through 11.9 ns of logic in which a ``nor2_1`` takes
+1.26 ns, an ``o22ai_1`` (``_4439_``, as in p24) 1.15 ns and an ``or4_4``
+1.11 ns: cells that resizing would speed up, which the ECO stage is for.
 
 ECO trials e24 and e24b
 -----------------------
@@ -161,3 +201,24 @@ A session that reads the same database, SDC, RC and SPEF, repairs design
 and swaps the same cell's master by hand does not stop, so the global
 router's database callback is set up by something that the ECO script
 does and that session does not. The cause was not found.
+
+A scratch session on p24's base with the finish stage's SPEF reproduced
+the stop with ``repair_timing`` alone, and ran through once the repair was
+put inside ``global_route -start_incremental`` and ``-end_incremental``
+(worst setup -0.168 to +0.141 ns on that SPEF, two passes of resizing).
+Commit 423412b does so in ``eco.tcl``.
+
+ECO trial e24c
+--------------
+
+e24c is the ECO stage of commit 423412b on p24's base with sign-off's
+parasitics and ``ECO_SETUP_SIZING=1`` (4 threads). The repair resized 8
+cells for setup (estimate -0.235 to +0.130 ns, on sign-off's parasitics
+with placement estimates for the changed nets) and put 6 hold buffers on
+34 endpoints under the 0.10 ns hold margin; 3 cells moved in legalisation
+and 87 nets were routed again, clean after 13 passes. The stage's own
+antenna round then put 415 diodes on 191 nets, and its route restarted
+from 21,468 markers, where the first round of ``drt_antenna.tcl`` on the
+same base restarted from about 800. e24c was stopped in that round at
+1,085 markers, to leave the machine to the release run of p25, and was
+not signed off.

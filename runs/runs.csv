@@ -124,3 +124,5 @@ p24,d4c0c06,sign-off of the routed base: FAIL (electrical: pending row with noth
 a1,d2e708a (p21's routed base) with one antenna round on its detailed routes by a scratch script; the round that drt_antenna.tcl makes a stage in 36b8c87 (4 threads),antenna round and detailed route: 0 markers; 39 antenna nets,,,,,0,,,024
 e24,ef0b4ba ECO round on p24's base with sign-off's parasitics; setup repair by resizing only (4 threads),stopped at its first resize (signal 11 in the global router's callback),-0.235,-0.893,0.053,,,,,024
 e24b,ef0b4ba ECO round on p24's base with sign-off's parasitics; every move (2 threads),stopped at its first resize (signal 11 in the global router's callback),-0.235,-0.893,0.053,,,,,024
+p25,36b8c87,sign-off of the routed base after the antenna stage (signoff run --record; make signoff's own run was killed): OPEN (antenna; slack),-0.296,-0.964,0.078,40,0,50641,787778,024
+e24c,423412b ECO round on p24's base with sign-off's parasitics; setup repair by resizing only (4 threads),repair (estimate +0.130 ns) and route of 87 nets clean; stopped in its first antenna round at 1085 markers; not signed off,,,,,0,,,024

@@ -9,25 +9,24 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block. The specification, the interface, the
 integration notes and the flow are in `doc/`.
 
-<img src="runs/024-route-p24.png" width="450" alt="routed raid_engine, run p24">
+<img src="runs/024-route-p25.png" width="450" alt="routed raid_engine, run p25">
 
-The block is **not signed off**, and release 1.0 has not been cut. The best
-routed database is the base of build p24, made by
-`STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on commit d4c0c06 (record
-024, shown above). Its sign-off read:
+The block is **not signed off**. The best routed database is the base of
+build p25, made by `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on
+commit 36b8c87 (record 024, shown above). That command's own sign-off run
+was killed by the system while memory ran short, so the verdict comes from
+`signoff run signoff/raid_engine.toml --record` on the same results, with
+the present pending list:
 
-    SIGNOFF FAIL raid_engine (not signed off): 25 passed; failed: electrical; open: antenna, slack, record
+    SIGNOFF OPEN raid_engine (not signed off): 26 passed; open: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The electrical check failed only on its pending row, which had nothing
-left to hold: every slew, capacitance and fanout item passed. The row is
-removed in the present commit. Build p25 (commit 36b8c87, p24's flow with
-an antenna stage on the detailed routes) is in progress; no `make signoff`
-of the present commit has completed, and the release waits for one.
+Its figures are in `runs/signoff.csv`. The misses: setup -0.296 ns on 8
+endpoints, and 2 antenna nets. The release run is in the last section.
 
 ## Targets
 
 The table gives each target of the requirements against its measured
-result in p24's sign-off (commit d4c0c06) unless another run is named.
+result in p25's sign-off (commit 36b8c87) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,57 +35,58 @@ result in p24's sign-off (commit d4c0c06) unless another run is named.
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
 | Mutants, coverage (lines, branches) | signoff's bars | 96.7% (control 90%); 100%, 99.8% | `signoff run` |
 | Equivalence, RTL match, structure, crossings | pass | pass | `signoff run` |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.235 ns, 8 endpoints, -0.893 ns in all (`u_child_issue/phase[0]` to `cmd0_data[11]`) | `signoff run` |
-| Hold 50 ps, fast corner too | met | met, +0.080 ns at ff | `signoff run` |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.296 ns, 8 endpoints, -0.964 ns in all (`u_child_issue/head_lanes[97]` to `cmd0_data[11]`) | `signoff run` |
+| Hold 50 ps, fast corner too | met | met, +0.078 ns at ff | `signoff run` |
 | Clock pin slew at tt | 150 ps | 138.6 ps (p19: 674.7 ps, 704 pins over) | `signoff run` |
-| Port registers from the clock mean | 0.5 ns | 0.402 ns (p19: 0.792 ns) | `signoff run` |
+| Port registers from the clock mean | 0.5 ns | 0.405 ns (p19: 0.792 ns) | `signoff run` |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over (p21: 21 slew pins; p19: 728 and 84) | `signoff run` |
-| Antennas | clean | 189 nets | `signoff run` |
-| Global-route overflow | none | 40 routing cells (met2 15, met3 20, met4 5) | flow logs |
+| Antennas | clean | 2 nets (189 before the antenna stage, in p24) | `signoff run` |
+| Global-route overflow | none | 40 routing cells (met2 15, met3 20, met4 5), as in p24 | flow logs |
 | Outline 3:2, area goal | 3:2, at most 6,024,100 um2 | 3,006.0 x 2,004.0 um, 6,024,024 um2 | `make check-floorplan` |
 | Starting utilisation | 46% | 46.0% | `flow/floorplan.py` |
 | Pin order, sides, layers, macro orientation | as specified | pass | `make check-floorplan` |
 | Router markers, DRC, LVS | none | none | `signoff run` |
-| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 50,641 after global routing, besides 13,481 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | flow logs |
+| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 50,641 after global routing, besides 14,011 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | flow logs |
 | Power (workload, tt) | reported | 160.8 mW, an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
 | Static IR drop | 3% per rail | 0.49% (8.76 mV) | `signoff run` |
-| Correlation, 500 worst paths and long nets | 5%, 8% | +11.50% (fails), +6.93% | `make correlation` |
+| Correlation, 500 worst paths and long nets | 5%, 8% | +11.16% (fails), +6.89% | `make correlation` |
 | RC table fitted to OpenRCX | fitted | fitted to p19's base per corner (max rules at slow, min at fast) | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 0.636, 0.129 and 0.148 ns, measured on p21; p24 left 0.332, 0.137 and 0.095 ns | `flow/stage_margins.csv` |
+| Stage margins from measured degradation | set and enforced | 0.636, 0.129 and 0.148 ns, measured on p21; p25 left 0.332, 0.137 and 0.095 ns, and lost 0.628, 0.433 and 0.391 ns to sign-off | `flow/stage_margins.csv` |
 | Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains and fails on both broken copies | `make scan-shift scan-shift-test` |
 | No unknown control output after reset (Icarus) | pass | pass on the RTL and on the final netlist | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
 ## Closed and open
 
-Closed in p24 (record 024): every slew, capacitance and fanout item, after
-the cause of p21's 21 slew pins was found in two constant drivers that
-`repair_design` passes over (`flow/slew_residue.tcl`); hold at every
-corner, repaired again on the global routes; every clock item, with the
-clock structure of record 022; the detailed route clean in 1 h 29 min.
+Closed in p24 and p25 (record 024): every slew, capacitance and fanout
+item, after the cause of p21's 21 slew pins was found in two constant
+drivers that `repair_design` passes over (`flow/slew_residue.tcl`); hold at
+every corner, repaired again on the global routes; every clock item, with
+the clock structure of record 022; router markers, DRC and LVS. Antennas
+fell from 189 nets to 2 through the antenna stage on the detailed routes
+(`flow/drt_antenna.tcl`), whose three rounds each routed clean.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup: -0.235 ns on 8 endpoints, from a free register in the child-issue
-  unit to a gated port register clocked 0.79 ns earlier, through a tree
-  buffer that drives 518 fF and an undersized `o22ai_1`. The repair after
-  the tree and at global routing now aims at the stage margins (p24 left
-  +0.095 ns at global routing), and the path lost 0.33 ns to extraction.
-- Antennas: 189 nets in p24. The antenna stage on the detailed routes
-  (commit 36b8c87, build p25 in progress) put diodes on them with every
-  routed cell locked: in p25's first round the count fell to 14, and on
-  p21's base (trial a1) from 282 to 39, each round routing clean.
-- Global-route overflow: 40 routing cells in p24.
-- Correlation of the path estimate (+11.50% in p24). The estimate lies
-  above extraction, and centring it would still leave about +7%.
-- The record of sign-off figures (`runs/signoff.csv`) and release 1.0 wait
-  for a completed `make signoff` of the present commit.
-- The ECO stage stopped at its first resize in both trials on p24 (e24,
-  e24b: a segmentation fault in the global router's database callback), and
-  before that lost setup through nets that it routed again (record 023), so
-  it is not part of `make signoff`.
+- Setup: -0.296 ns on 8 endpoints, from `u_child_issue/head_lanes[97]` to
+  the port register `cmd0_data[11]`, through 11.9 ns of logic with
+  undersized cells (a `nor2_1` of 1.26 ns, an `o22ai_1` of 1.15 ns). The
+  antenna stage cost 0.061 ns (p24: -0.235 ns). Resizing is the ECO
+  stage's work: it stopped at its first resize in this OpenROAD until
+  commit 423412b, and trial e24c on p24 then estimated +0.130 ns after 8
+  resizes, but it was not signed off.
+- Antennas: 2 nets after the stage's three rounds, one into an SRAM
+  address pin.
+- Global-route overflow: 40 routing cells.
+- Correlation of the path estimate (+11.16%). The estimate lies above
+  extraction, and centring it would still leave about +7%.
+- The ECO stage is not part of `make signoff` until a round is signed off
+  with a gain.
 - The last runs are measurement runs (`STAGE_MARGIN_MEASURE=1`). A build
-  with the margins enforced stops at placement (p24: 0.332 ns against
-  0.636 ns).
+  with the margins enforced stops at placement (p25: 0.332 ns against
+  0.636 ns). `flow/stage_margins.csv` still holds p21's measurement, with
+  which p25 ran.
+- Views from p25's database (`make views`) were not built; those of p21r
+  were (record 023).
 
 ## Tools
 
