@@ -181,6 +181,22 @@ The rounds cost 0.061 ns of setup. The worst path now starts at
 1.26 ns, an ``o22ai_1`` (``_4439_``, as in p24) 1.15 ns and an ``or4_4``
 1.11 ns: cells that resizing would speed up, which the ECO stage is for.
 
+Views of p25
+------------
+
+``make views THREADS=4`` in p25's clone built every view from its final
+database into ``build/views``: the GDS (218 MB), the LEF abstract
+(148 kB), the netlists with and without supply pins, a SPEF and a Liberty
+model for each corner, and the SDC of both modes. The models give the
+registers' mean clock arrival as core_clk 4.129 / 2.316 / 1.533 ns and
+apb_clk 1.746 / 0.973 / 0.645 ns at ss, tt and ff, against sign-off's
+4.253 / 2.384 / 1.577 ns and 1.866 / 1.038 / 0.688 ns, up to 0.12 ns
+less. The views' log notes that the database's via resistances lie below
+the kit's (via3 0.377 against 3.41 ohm, via4 0.0058 against 0.38 ohm);
+whether that is the cause of the difference was not traced.
+The views were not read again against the floorplan and budgets in this
+record; record 023 did so for p21r.
+
 ECO trials e24 and e24b
 -----------------------
 

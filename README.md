@@ -85,8 +85,6 @@ Open, each in `signoff/pending` with its figure and cause:
   with the margins enforced stops at placement (p25: 0.332 ns against
   0.636 ns). `flow/stage_margins.csv` still holds p21's measurement, with
   which p25 ran.
-- Views from p25's database (`make views`) were not built; those of p21r
-  were (record 023).
 
 ## Tools
 
