@@ -181,6 +181,20 @@ The rounds cost 0.061 ns of setup. The worst path now starts at
 1.26 ns, an ``o22ai_1`` (``_4439_``, as in p24) 1.15 ns and an ``or4_4``
 1.11 ns: cells that resizing would speed up, which the ECO stage is for.
 
+Release run
+-----------
+
+With the recorded ``runs/signoff.csv`` in place, ``signoff run
+signoff/raid_engine.toml --release`` (8 threads) on p25's results read::
+
+    SIGNOFF FAIL raid_engine (not signed off): 27 passed; failed: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.0 (tag ``v1.0``) is cut from p25 as the best routed database,
+not signed off, on a commit whose design files are those of 36b8c87.
+A first try to record and release in one run stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
 Views of p25
 ------------
 

@@ -21,7 +21,17 @@ the present pending list:
     SIGNOFF OPEN raid_engine (not signed off): 26 passed; open: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Its figures are in `runs/signoff.csv`. The misses: setup -0.296 ns on 8
-endpoints, and 2 antenna nets. The release run is in the last section.
+endpoints, and 2 antenna nets.
+
+**Release 1.0** (tag `v1.0`) is cut from this best routed database, not
+signed off. Its design files are those of commit 36b8c87, whose build p25
+gave every figure here. `signoff run signoff/raid_engine.toml --release`
+on p25's results, with the recorded figures, read:
+
+    SIGNOFF FAIL raid_engine (not signed off): 27 passed; failed: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the two open items fail, and every other check,
+the record included, passes.
 
 ## Targets
 
