@@ -31,7 +31,9 @@ placement            ``place``          ``scan_stitch.tcl``, ``resize_pre.tcl``,
 clock tree           ``cts``            section 3                                 ``4_cts.odb``
 global route         ``global-route``   ``grt_pre.tcl``, ``grt_post.tcl``,        ``5_1_grt.odb``
 and repair                              ``grt_antenna.tcl``, ``grt_repair.tcl``
-detailed route       ``route``          ``legalise.tcl``                          ``5_route.odb``
+detailed route       ``route``          ``legalise.tcl``                          ``5_2_route.odb``
+antennas on the      ``route``          ``drt_antenna.tcl``                       ``5_route.odb``
+detailed routes
 finish               ``final``          ORFS, with fill                           ``6_final.odb``,
                                                                                   ``.gds``, ``.spef``
 ECO stage            ``eco-signoff``    ``eco.tcl``                               variant ``base_eco``
@@ -96,21 +98,46 @@ and takes the non-default rule off every clock net but ``clk_root`` and
 to the detailed route (519 routing cells in p19). ``grt_antenna.tcl``
 repairs antennas on the global routes with diodes only and a ratio margin of
 30%. ``grt_repair.tcl`` then runs in a session of its own, since
-``repair_timing`` stops after ``repair_antennas`` in the same session. It
-repairs slew and capacitance 20% under their limits, because extraction
-raised the slew of p19's violating drivers to 1.09 times the estimate at the
-median and 1.16 at the 90th percentile, and then setup, with an incremental
-route after each,
-repairs the antennas of the changed nets and checks the route margin. It
-leaves a marker file, because the ORFS run target hides its exit status.
+``repair_timing`` stops after ``repair_antennas`` in the same session, with
+an incremental route after each repair:
+
+1. slew and capacitance, 20% under their limits, because extraction raised
+   the slew of p19's violating drivers to 1.09 times the estimate at the
+   median and 1.16 at the 90th percentile;
+2. setup, up to the stage margin of ``flow/stage_margins.csv`` that the
+   check at the end demands (run p21 aimed at 0.0 ns and left -0.014 ns);
+3. diodes for the nets that the setup repair changed;
+4. slew and capacitance again, with those diodes' load counted;
+5. hold, on the global routes (the tree's hold repair ran on placement
+   estimates, and p21 kept one scan path at -0.002 ns at sign-off);
+6. diodes for the nets that the last two repairs changed, and the margin
+   check.
+
+After each slew repair, ``slew_residue.tcl`` gives each driver still over
+its limit the strongest cell of its family. ``repair_design`` passes over
+drivers that the timer holds constant, and two such drivers in the
+divide-by-7 module (kept whole in synthesis, with its incoming digits tied
+to zero) gave all 21 slew pins of p21 at sign-off. The script leaves a
+marker file, because the ORFS run target hides its exit status.
 
 2.5 Detailed Route and Finish
 -----------------------------
 
-The detailed route ends at its first clean pass (40 passes and 1 h 35 min at
-8 threads in p19). No antenna repair follows it, because in run p7 that
-repair restarted the route from 83,570 markers. The finish stage adds metal
-fill and writes ``6_final.odb``, the GDS and a SPEF.
+The detailed route ends at its first clean pass (24 passes and 1 h 36 min
+at 8 threads in p21). ``drt_antenna.tcl`` then runs in a session of its
+own: it checks the detailed routes, puts diodes on the nets that still break
+a rule, and routes those nets again, with every cell placed before the
+round locked so that only the diodes are legalised. It runs up to three
+rounds and stops at the first with no antenna net or with router markers
+left. The stock repair after the detailed route had restarted the route
+from 83,570 markers in run p7, when the global routes had no diodes and
+4,174 nets broke a rule; on p21's routed base, with the diodes of the
+global routes in place, one round added 777 diodes, the route went from
+8,199 markers to none in 28 minutes at 4 threads, and antenna nets fell
+from 282 to 39 (trial a1, record 024). In build p25 three rounds took 189
+antenna nets to 14, 6 and 2 in 1 h 27 min at 8 threads, each routed clean,
+and cost 0.061 ns of setup at sign-off (record 024). The finish stage adds
+metal fill and writes ``6_final.odb``, the GDS and a SPEF.
 
 2.6 ECO Stage
 -------------
@@ -273,7 +300,8 @@ ohm). ``make views`` extracts with the kit's values, as sign-off does.
 
 A next block on sky130hd keeps ``make_platform.py`` and the generic scripts
 (``scan_swap.tcl``, ``legalise.tcl``, ``stage_margin.tcl``,
-``rebuffer_chains.tcl``, ``grt_antenna.tcl``, ``grt_repair.tcl``) unchanged,
+``rebuffer_chains.tcl``, ``grt_antenna.tcl``, ``grt_repair.tcl``, ``slew_residue.tcl``,
+``drt_antenna.tcl``) unchanged,
 and starts from this block's RC table. The table gives what it sets for
 itself.
 
@@ -363,6 +391,16 @@ The degradation from global routing to sign-off grew from 0.107 to
 0.148 ns with the new clock structure. The placement margin is also the
 placement repair's setup margin, so the next build repairs to 0.636 ns.
 
+Build p25 (commit 36b8c87, record 024) ran with these margins. Its exits
+were +0.332, +0.137 and +0.095 ns and its sign-off read -0.296 ns, so it
+measured degradations of 0.628, 0.433 and 0.391 ns. The file keeps p21's
+margins, which p25 ran with: placement repair did not reach 0.636 ns, and
+the larger loss after the tree and global routing in p25 is that of its
+worst path, ``head_lanes[97]`` to ``cmd0_data[11]``, which had at least
++0.095 ns on the global routes and -0.296 ns at sign-off through
+undersized cells (a ``nor2_1`` and an ``o22ai_1`` of over 1.1 ns each),
+with 0.061 ns of it from the antenna stage.
+
 7. Correlation
 ==============
 
@@ -375,7 +413,10 @@ it compares the mean wire capacitance of the signal nets routed longer than
 100 um. A positive difference means the estimate is later or larger than
 the extraction. Every routed net must carry extracted parasitics, and any
 FAIL ends the target with an error. The table gives the figures of p21's
-base (the database with its clock stages' nets renamed, record 023).
+base (the database with its clock stages' nets renamed, record 023). On
+p25's base (record 024) the path arrival read +11.16% worst, +4.69% mean
+and 57.6% of 500 within 5% (FAIL), and the long-net capacitance +6.89%
+(PASS).
 
 =======================  ===============================================  ======  =======
 Figure                   p21                                              Limit   Verdict

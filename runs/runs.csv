@@ -119,3 +119,10 @@ eco3,eco2 with setup repair without pin swaps; clones or buffer removal (4 threa
 f1,d2e708a with the south band at 70% of the free height on p21's netlist (4 threads),global route and repair,-0.035,,,33,,,,023
 p21r,d2e708a (p21's routed base with 215 nets named like a cell renamed),sign-off of the routed base: OPEN (antenna; slack; electrical; record),-0.162,-1.728,-0.002,221,0,50970,792520,023
 p22,dc27c67,detailed route stopped at 72 markers after 29 passes (3 h 7 min),-0.035,,,33,,,,023
+p23,a2d9665,global route and repair; stopped in detailed routing once p24 had passed global routing,-0.014,,,34,,,,024
+p24,d4c0c06,sign-off of the routed base: FAIL (electrical: pending row with nothing under it; open: antenna; slack; record),-0.235,-0.893,0.080,40,0,50641,786452,024
+a1,d2e708a (p21's routed base) with one antenna round on its detailed routes by a scratch script; the round that drt_antenna.tcl makes a stage in 36b8c87 (4 threads),antenna round and detailed route: 0 markers; 39 antenna nets,,,,,0,,,024
+e24,ef0b4ba ECO round on p24's base with sign-off's parasitics; setup repair by resizing only (4 threads),stopped at its first resize (signal 11 in the global router's callback),-0.235,-0.893,0.053,,,,,024
+e24b,ef0b4ba ECO round on p24's base with sign-off's parasitics; every move (2 threads),stopped at its first resize (signal 11 in the global router's callback),-0.235,-0.893,0.053,,,,,024
+p25,36b8c87,sign-off of the routed base after the antenna stage (signoff run --record; make signoff's own run was killed): OPEN (antenna; slack),-0.296,-0.964,0.078,40,0,50641,787778,024
+e24c,423412b ECO round on p24's base with sign-off's parasitics; setup repair by resizing only (4 threads),repair (estimate +0.130 ns) and route of 87 nets clean; stopped in its first antenna round at 1085 markers; not signed off,,,,,0,,,024

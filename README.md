@@ -9,26 +9,34 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block. The specification, the interface, the
 integration notes and the flow are in `doc/`.
 
-<img src="runs/023-route-p21.png" width="450" alt="routed raid_engine, run p21">
+<img src="runs/024-route-p25.png" width="450" alt="routed raid_engine, run p25">
 
-The block is **not signed off**, and release 1.0 has not been cut. The best
-routed database is the base of build p21, made by
-`STAGE_MARGIN_MEASURE=1 make signoff` on commit d2e708a (record 023, shown
-above). Its own sign-off stopped on a fault of the flow, a clock stage's
-net named like its buffer, so it was signed off again with those 215 nets
-renamed and no shape moved (variant p21r):
+The block is **not signed off**. The best routed database is the base of
+build p25, made by `STAGE_MARGIN_MEASURE=1 make signoff THREADS=8` on
+commit 36b8c87 (record 024, shown above). That command's own sign-off run
+was killed by the system while memory ran short, so the verdict comes from
+`signoff run signoff/raid_engine.toml --record` on the same results, with
+the present pending list:
 
-    SIGNOFF OPEN raid_engine (not signed off): 25 passed; open: antenna, slack, electrical, record
+    SIGNOFF OPEN raid_engine (not signed off): 26 passed; open: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Commit dc27c67 fixes the names in the flow and raises the south band to 70%
-of the free height. Its build, p22, was stopped in detailed routing at 72
-markers after 29 passes (3 h 7 min), so no `make signoff` of the present
-commit has completed and the release waits for one.
+Its figures are in `runs/signoff.csv`. The misses: setup -0.296 ns on 8
+endpoints, and 2 antenna nets.
+
+**Release 1.0** (tag `v1.0`) is cut from this best routed database, not
+signed off. Its design files are those of commit 36b8c87, whose build p25
+gave every figure here. `signoff run signoff/raid_engine.toml --release`
+on p25's results, with the recorded figures, read:
+
+    SIGNOFF FAIL raid_engine (not signed off): 27 passed; failed: antenna, slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the two open items fail, and every other check,
+the record included, passes.
 
 ## Targets
 
 The table gives each target of the requirements against its measured
-result in p21 (sign-off of p21r) unless another run is named.
+result in p25's sign-off (commit 36b8c87) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,53 +45,56 @@ result in p21 (sign-off of p21r) unless another run is named.
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
 | Mutants, coverage (lines, branches) | signoff's bars | 96.7% (control 90%); 100%, 99.8% | `signoff run` |
 | Equivalence, RTL match, structure, crossings | pass | pass | `signoff run` |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.162 ns, 30 endpoints (`cmd3_ready` to a head-gate copy's enable) | `signoff run` |
-| Hold 50 ps, fast corner too | met | -0.002 ns at ff on one scan path | `signoff run` |
-| Clock pin slew at tt | 150 ps | 113.0 ps (p19: 674.7 ps, 704 pins over) | `signoff run` |
-| Port registers from the clock mean | 0.5 ns | 0.371 ns (p19: 0.792 ns) | `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC | 21 slew pins over at ss, no capacitance or fanout pin (p19: 728 and 84) | `signoff run` |
-| Antennas | clean | 282 nets | `signoff run` |
-| Global-route overflow | none | 221 in p21; 33 in trial f1 and build p22 with the present floorplan | flow logs |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | -0.296 ns, 8 endpoints, -0.964 ns in all (`u_child_issue/head_lanes[97]` to `cmd0_data[11]`) | `signoff run` |
+| Hold 50 ps, fast corner too | met | met, +0.078 ns at ff | `signoff run` |
+| Clock pin slew at tt | 150 ps | 138.6 ps (p19: 674.7 ps, 704 pins over) | `signoff run` |
+| Port registers from the clock mean | 0.5 ns | 0.405 ns (p19: 0.792 ns) | `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over (p21: 21 slew pins; p19: 728 and 84) | `signoff run` |
+| Antennas | clean | 2 nets (189 before the antenna stage, in p24) | `signoff run` |
+| Global-route overflow | none | 40 routing cells (met2 15, met3 20, met4 5), as in p24 | flow logs |
 | Outline 3:2, area goal | 3:2, at most 6,024,100 um2 | 3,006.0 x 2,004.0 um, 6,024,024 um2 | `make check-floorplan` |
 | Starting utilisation | 46% | 46.0% | `flow/floorplan.py` |
 | Pin order, sides, layers, macro orientation | as specified | pass | `make check-floorplan` |
 | Router markers, DRC, LVS | none | none | `signoff run` |
-| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 50,151 after the tree and 50,970 after global routing, besides 12,785 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | flow logs |
-| Power (workload, tt) | reported | 162.5 mW, an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
-| Static IR drop | 3% per rail | 0.50% (9.04 mV) | `signoff run` |
-| Correlation, 500 worst paths and long nets | 5%, 8% | +11.93% (fails), +5.15% | `make correlation` |
+| Placed cells | about 35,000 (estimate); plan corrected to about 42,000 after synthesis | 41,893 after synthesis; 50,641 after global routing, besides 14,011 antenna diodes, taps and fill. 20% over the estimate after synthesis, because the units came out larger than estimated (specification, section 1.2) | flow logs |
+| Power (workload, tt) | reported | 160.8 mW, an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
+| Static IR drop | 3% per rail | 0.49% (8.76 mV) | `signoff run` |
+| Correlation, 500 worst paths and long nets | 5%, 8% | +11.16% (fails), +6.89% | `make correlation` |
 | RC table fitted to OpenRCX | fitted | fitted to p19's base per corner (max rules at slow, min at fast) | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 0.636, 0.129 and 0.148 ns, measured on p21; p21 and p22 ran with p19's | `flow/stage_margins.csv` |
+| Stage margins from measured degradation | set and enforced | 0.636, 0.129 and 0.148 ns, measured on p21; p25 left 0.332, 0.137 and 0.095 ns, and lost 0.628, 0.433 and 0.391 ns to sign-off | `flow/stage_margins.csv` |
 | Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains and fails on both broken copies | `make scan-shift scan-shift-test` |
 | No unknown control output after reset (Icarus) | pass | pass on the RTL and on the final netlist | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
 ## Closed and open
 
-Closed in p21 (record 023): every clock item of sign-off, with the clock
-structure of record 022; every netlist check once the names were fixed;
-slew and capacitance down to 21 slew pins; the detailed route clean in
-1 h 36 min. The present floorplan cut global-route overflow from 221 to 33.
+Closed in p24 and p25 (record 024): every slew, capacitance and fanout
+item, after the cause of p21's 21 slew pins was found in two constant
+drivers that `repair_design` passes over (`flow/slew_residue.tcl`); hold at
+every corner, repaired again on the global routes; every clock item, with
+the clock structure of record 022; router markers, DRC and LVS. Antennas
+fell from 189 nets to 2 through the antenna stage on the detailed routes
+(`flow/drt_antenna.tcl`), whose three rounds each routed clean.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup: -0.162 ns, from `cmd3_ready` to the enable of a head-gate copy,
-  whose clock pin is a leaf earlier than the registers that the port budget
-  is measured from.
-- Hold: -0.002 ns at ff on one scan path.
-- Slew: 21 pins on nets whose diodes came after the last slew repair.
-- Antennas: 282 nets. Most of the 12,785 diodes sit on long single-sink
-  nets on met3, where no higher horizontal layer is free for a jumper.
-- Global-route overflow: 33 with the present floorplan.
-- Correlation of the path estimate (+11.93%). The estimate lies above
-  extraction, and centring it would still leave +7.4%.
-- The record of sign-off figures (`runs/signoff.csv`) and release 1.0 wait
-  for a completed `make signoff` of the present commit. p22's detailed
-  route ran slowly on a cluster of markers in the child-issue logic.
-- The ECO stage loses setup through nets that it routes again in the
-  child-port band (trials eco1 to eco3, record 023: -0.965 ns at best on
-  p19), so it is not part of `make signoff`.
+- Setup: -0.296 ns on 8 endpoints, from `u_child_issue/head_lanes[97]` to
+  the port register `cmd0_data[11]`, through 11.9 ns of logic with
+  undersized cells (a `nor2_1` of 1.26 ns, an `o22ai_1` of 1.15 ns). The
+  antenna stage cost 0.061 ns (p24: -0.235 ns). Resizing is the ECO
+  stage's work: it stopped at its first resize in this OpenROAD until
+  commit 423412b, and trial e24c on p24 then estimated +0.130 ns after 8
+  resizes, but it was not signed off.
+- Antennas: 2 nets after the stage's three rounds, one into an SRAM
+  address pin.
+- Global-route overflow: 40 routing cells.
+- Correlation of the path estimate (+11.16%). The estimate lies above
+  extraction, and centring it would still leave about +7%.
+- The ECO stage is not part of `make signoff` until a round is signed off
+  with a gain.
 - The last runs are measurement runs (`STAGE_MARGIN_MEASURE=1`). A build
-  with the margins enforced stops at placement until the margins are met.
+  with the margins enforced stops at placement (p25: 0.332 ns against
+  0.636 ns). `flow/stage_margins.csv` still holds p21's measurement, with
+  which p25 ran.
 
 ## Tools
 
