@@ -140,8 +140,9 @@ if {$test_inputs_free} {
 # ============================================================================
 
 # rst_n and presetn assert asynchronously and are released through their
-# synchronisers, so the wire to those is bounded in place of recovery. As
-# clocked ports they keep their removal check.
+# synchronisers, and the generation samples both levels through two more, so
+# the wire to those is bounded in place of recovery. As clocked ports they keep
+# their removal check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 if {$test_inputs_free} {
@@ -154,8 +155,8 @@ if {$test_inputs_free} {
   set_false_path -setup -from [get_ports {rst_n presetn}] -through [get_pins -of_objects $reset_bypass -filter "direction == output"]
 }
 
-# presetn is timed against apb_clk, and its path into core_clk, which ends at
-# the core-side synchroniser u_apb_reset_core, is asynchronous.
+# presetn is timed against apb_clk, and its paths into core_clk, which end at
+# u_apb_reset_core and at the generation's synchroniser, are asynchronous.
 set_false_path -hold -from [get_ports presetn] -to [get_clocks core_clk]
 
 # ============================================================================

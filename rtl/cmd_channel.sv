@@ -151,8 +151,9 @@ module cmd_channel
   logic core_started;
   logic core_settled;
 
-  // The generation steps on the second edge after the core reset is
-  // released. The STATUS qualifier rises one edge later.
+  // The generation steps on the first edge after the core reset is released,
+  // or on the second where its synchroniser resolves the release one edge
+  // later. The STATUS qualifier rises on the third.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready        <= 1'b0;

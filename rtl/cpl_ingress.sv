@@ -34,7 +34,7 @@ module cpl_ingress
 
   localparam int PORTS       = 2;
   localparam int BANKS       = 4;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
   localparam int ENTRY_BITS  = 17;
 
   typedef struct packed {
@@ -175,7 +175,7 @@ module cpl_ingress
 
   logic [BANKS-1:0] bank_first;
   logic [BANKS-1:0] bank_second;
-  logic [3:0]       bank_count [BANKS];
+  logic [$clog2(QUEUE_DEPTH):0] bank_count [BANKS];
   logic [BANKS-1:0] bank_room;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

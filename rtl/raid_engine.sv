@@ -85,7 +85,7 @@ module raid_engine #(
     .rst_n_sync (presetn_apb)
   );
 
-  // APB reset as seen by the core end of the command channel
+  // APB reset of the core's read-back and snapshot words
   reset_sync u_apb_reset_core (
     .clk        (clk),
     .rst_n      (presetn),
@@ -94,10 +94,10 @@ module raid_engine #(
   );
 
   reset_generation u_generation (
-    .clk          (clk),
-    .rst_n        (rst_n_core),
-    .presetn_core (presetn_core),
-    .generation   (generation)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .presetn    (presetn),
+    .generation (generation)
   );
 
   // ==========================================================================

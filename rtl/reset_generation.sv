@@ -5,30 +5,39 @@
 module reset_generation (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       presetn_core,
+  input  logic       presetn,
   output logic [1:0] generation
 );
 
-  logic core_running;
-  logic core_was_running;
+  logic core_released;
+  logic apb_released;
+  logic core_was_released;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_running     <= 1'b0;
-      core_was_running <= 1'b0;
-    end else begin
-      core_running     <= 1'b1;
-      core_was_running <= core_running;
-    end
-  end
+  // Both reset levels pass through synchronisers of equal delay that have no
+  // reset of their own, so the two are compared as seen at one clk edge and
+  // no asynchronously asserted signal reaches the count.
+  sync_2ff u_core_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_released)
+  );
+
+  sync_2ff u_apb_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (presetn),
+    .q     (apb_released)
+  );
 
   // The count has no reset of its own. It is cleared only while both resets
-  // are held, so an APB reset alone never changes the generation of the
-  // children still at the drives.
+  // are seen low at one edge, so an APB reset alone, or two resets that never
+  // overlap, never clear the generation of the children still at the drives.
   always_ff @(posedge clk) begin
-    if (!core_running && !presetn_core) begin
+    core_was_released <= core_released;
+    if (!core_released && !apb_released) begin
       generation <= 2'd0;
-    end else if (core_running && !core_was_running) begin
+    end else if (core_released && !core_was_released) begin
       generation <= generation + 2'd1;
     end
   end

@@ -140,7 +140,13 @@ scheme = "reset"
 from   = ["presetn"]
 to     = ["u_apb_reset.first_stage", "u_apb_reset.second_stage", "u_apb_reset_core.first_stage", "u_apb_reset_core.second_stage"]
 modes  = ["func"]
-reason = "APB reset, released through a synchroniser in apb_clk and a second one in core_clk that lets a started map write finish"
+reason = "APB reset, released through a synchroniser in apb_clk and a second one in core_clk that clears the read-back and snapshot words"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "presetn"]
+to     = ["u_generation.u_core_level.first_stage", "u_generation.u_apb_level.first_stage"]
+reason = "both reset levels sampled in core_clk by synchronisers of equal delay and no reset, whose outputs at one edge decide the generation's step and joint clear"
 
 [[crossing]]
 scheme = "synchroniser"
