@@ -13,10 +13,14 @@ module raid_engine_tb;
   // Sizes and addresses
   // ==========================================================================
 
-  localparam int WHEEL          = 256;
-  localparam int SWEEP_CYCLES   = 512;
-  localparam int SWEEP_LIMIT    = 531;
-  localparam int RESET_NS       = 200;
+  localparam int WHEEL              = 256;
+  localparam int SWEEP_CYCLES       = 512;
+  localparam int SWEEP_LIMIT        = 531;
+  localparam int RESET_NS           = 200;
+  localparam int WARM_CYCLES        = 4000;
+  localparam int WINDOW_CYCLES      = 30000;
+  localparam int SUSTAINED_MIN      = 200;
+  localparam int BANK_QUEUE_ENTRIES = 16;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_STATUS     = 12'h004;
@@ -254,13 +258,13 @@ module raid_engine_tb;
   bit          hold_completions;
   int          latency_min;
   int          latency_max;
-  bit          pair_banks;
   int          dcpl_gap_percent;
   int          error_percent;
   longint      completions_taken;
   longint      port_taken[2];
   longint      port_refused[2];
   longint      port_idle[2];
+  longint      both_refused;
 
   // host completion port
   int         hcpl_mode;         // 0 ready, 1 random, 2 held low
@@ -480,8 +484,11 @@ module raid_engine_tb;
       fail($sformatf("children of request %0d (tag %0d, cycle %0d) differ: ports %b, expected %b",
                      id, tag, records[id].cycles_seen, valid, want.mask));
       for (int p = 0; p < 4; p++) begin
+        child_cmd_t expect_child;
+        expect_child = want.child[p];
+        expect_child.generation = generation;
         if (valid[p]) $display("  port %0d seen     %s", p, child_text(seen[p]));
-        if (want.mask[p]) $display("  port %0d expected %s", p, child_text(want.child[p]));
+        if (want.mask[p]) $display("  port %0d expected %s", p, child_text(expect_child));
       end
     end
     check_order(id);
@@ -587,36 +594,16 @@ module raid_engine_tb;
     return records[item.record].old_reads_done >= int'(records[item.record].info.old_reads);
   endfunction
 
-  // With pair_banks set, the two ports return due completions to the four
-  // banks in turn (port 0 to bank 2k, port 1 to bank 2k+1), so that no bank
-  // gets more than one completion in two cycles. The engine retires two a
-  // cycle only when they spread over the banks.
-  logic [1:0] bank_turn;
-
+  // Due completions leave in the order in which they fell due, on whichever
+  // port is free, whatever their banks.
   function automatic bit pick_completion(int port, output completion_t item);
-    int limit;
-    logic [1:0] preferred;
     if (inject[port].size() != 0) begin
       item = inject[port].pop_front();
       return 1;
     end
-    limit = due_queue.size() < 64 ? due_queue.size() : 64;
-    preferred = bank_turn + 2'(port);
-    for (int pass = pair_banks ? 0 : 2; pass < 3; pass++) begin
-      for (int i = 0; i < limit; i++) begin
-        completion_t candidate;
-        candidate = due_queue[i];
-        if (!completion_ready(candidate)) continue;
-        if (pass == 0 && candidate.cpl.tag[1:0] != preferred) continue;
-        if (pass == 1 && port == 1 && offer_valid[0] &&
-            candidate.cpl.tag[1:0] == offer[0].cpl.tag[1:0] && candidate.cpl.tag != offer[0].cpl.tag)
-          continue;
-        item = candidate;
-        due_queue.delete(i);
-        return 1;
-      end
-    end
-    return 0;
+    if (due_queue.size() == 0) return 0;
+    item = due_queue.pop_front();
+    return 1;
   endfunction
 
   // ==========================================================================
@@ -735,6 +722,7 @@ module raid_engine_tb;
       if (valid == 0) for (int p = 0; p < 4; p++) cmd_record[p] = -1;
 
       // drive completion ports
+      if (offer_valid[0] && offer_valid[1] && !dcpl_ready_seen[0] && !dcpl_ready_seen[1]) both_refused++;
       for (int q = 0; q < 2; q++) begin
         if (offer_valid[q] && !dcpl_ready_seen[q]) port_refused[q]++;
         if (!offer_valid[q]) port_idle[q]++;
@@ -787,7 +775,6 @@ module raid_engine_tb;
           end
         end
       end
-      bank_turn = bank_turn + 2'd2;
       next_dcpl_valid[0] = offer_valid[0];
       // An idle port carries a copy of the other port's completion, which the
       // engine must not take as a second one.
@@ -1081,43 +1068,103 @@ module raid_engine_tb;
     clear_counts();
   endfunction
 
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    core_resetting = 1'b1;
+    core_lost();
+  endfunction
+
+  function automatic void assert_apb_reset();
+    presetn = 1'b0;
+    apb_resetting = 1'b1;
+  endfunction
+
+  // Both resets low: the fabric drops its children and the generation
+  // starts again.
+  function automatic void joint_reset();
+    drop_fabric_children();
+    generation = 2'd0;
+  endfunction
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    generation = generation + 2'd1;
+    @(posedge clk);
+    core_release_cycle = cycle;
+    ports_opened = 1'b0;
+    core_resetting = 1'b0;
+  endtask
+
   // Assert resets away from both clocks' edges, hold them `hold_ns` and
   // release them `release_skew_ns` apart (positive: presetn later).
   task automatic pulse_reset(bit core, bit apb, int hold_ns = RESET_NS, real release_skew_ns = 0.0);
     @(negedge clk);
     #1.7;
-    if (core) begin
-      rst_n = 1'b0;
-      core_resetting = 1'b1;
-      core_lost();
-    end
-    if (apb) begin
-      presetn = 1'b0;
-      apb_resetting = 1'b1;
-    end
-    if (core && apb) begin
-      drop_fabric_children();
-      generation = 2'd0;
-    end
+    if (core) assert_core_reset();
+    if (apb) assert_apb_reset();
+    if (core && apb) joint_reset();
     #(hold_ns);
-    if (release_skew_ns > 0.0) begin
-      if (core) rst_n = 1'b1;
-      #(release_skew_ns);
-      if (apb) presetn = 1'b1;
-    end else begin
-      if (apb) presetn = 1'b1;
-      #(-release_skew_ns);
-      if (core) rst_n = 1'b1;
-    end
-    if (core) begin
-      generation = generation + 2'd1;
-      @(posedge clk);
-      core_release_cycle = cycle;
-      ports_opened = 1'b0;
-      core_resetting = 1'b0;
-    end
+    fork
+      if (apb) begin
+        if (release_skew_ns > 0.0) #(release_skew_ns);
+        presetn = 1'b1;
+      end
+      if (core) begin
+        if (release_skew_ns < 0.0) #(-release_skew_ns);
+        release_core_reset();
+      end
+    join
     apb_resetting = 1'b0;
   endtask
+
+  // An APB reset and a core reset of RESET_NS each, the second asserted
+  // `gap_ns` after the first is released. A negative gap overlaps them, and
+  // an overlap of 15 ns or more is a joint reset in any clock phase.
+  task automatic reset_in_turn(bit apb_first, real gap_ns);
+    real apb_start;
+    real core_start;
+    bit  joint;
+    joint = gap_ns < 0.0;
+    if (joint && gap_ns > -15.0) bench_error($sformatf("an overlap of %0.1f ns has no single outcome", -gap_ns));
+    apb_start = apb_first ? 0.0 : real'(RESET_NS) + gap_ns;
+    core_start = apb_first ? real'(RESET_NS) + gap_ns : 0.0;
+    @(negedge clk);
+    #1.7;
+    fork
+      begin
+        #(apb_start);
+        assert_apb_reset();
+        if (joint && !apb_first) joint_reset();
+        #(RESET_NS);
+        presetn = 1'b1;
+        apb_resetting = 1'b0;
+      end
+      begin
+        #(core_start);
+        assert_core_reset();
+        if (joint && apb_first) joint_reset();
+        #(RESET_NS);
+        release_core_reset();
+      end
+    join
+  endtask
+
+  // Completions of another generation that the fabric still holds go back
+  // on alternate ports.
+  function automatic int return_stale_completions();
+    completion_t keep[$];
+    int stale;
+    stale = 0;
+    foreach (held_queue[i])
+      if (held_queue[i].cpl.generation != generation) begin
+        inject[stale % 2].push_back(held_queue[i]);
+        stale++;
+      end else begin
+        keep.push_back(held_queue[i]);
+      end
+    held_queue = keep;
+    return stale;
+  endfunction
 
   // Wait for STATUS to show the core ready with the expected generation.
   task automatic wait_core_ready(string where);
@@ -1237,6 +1284,22 @@ module raid_engine_tb;
     return map_shadow[volume].level == LEVEL_RAID5;
   endfunction
 
+  // A stripe below 2^29 whose lock key has the given set and check.
+  function automatic longint unsigned stripe_for(int volume, int set_index, int check);
+    logic [19:0] high;
+    logic [8:0]  low;
+    logic [7:0]  vol;
+    vol = 8'(volume);
+    high = 20'(check) ^ {vol[3:0], 16'd0} ^ {16'd0, vol[7:4]};
+    low = 9'(set_index) ^ high[8:0] ^ high[17:9] ^ {7'd0, high[19:18]} ^ {1'b0, vol};
+    return {35'd0, high, low};
+  endfunction
+
+  // With raid5_sets_in_turn, RAID-5 writes take the lock sets in turn with a
+  // new check in each round, so that none waits for a lock.
+  bit raid5_sets_in_turn;
+  int raid5_sent;
+
   // Mixed traffic of every level and opcode; `raid5_share` percent are
   // RAID-5 writes, the rest plain requests of 1 to `max_strips` strips.
   function automatic host_req_t mixed_request(int tag, int raid5_share, int max_strips, int stripe_bits = 24);
@@ -1245,6 +1308,10 @@ module raid_engine_tb;
     if ($urandom_range(99) < raid5_share) begin
       volume = 6 + 4 * $urandom_range(1);
       if ($urandom_range(2) == 0) volume = 7 + $urandom_range(1);
+      if (raid5_sets_in_turn) begin
+        raid5_sent++;
+        return raid5_request(volume, stripe_for(volume, raid5_sent % 512, 1 + raid5_sent / 512), 2, tag);
+      end
       return raid5_request(volume, {$urandom, $urandom} & ((64'd1 << stripe_bits) - 1), 2, tag);
     end
     forever begin
@@ -1310,8 +1377,6 @@ module raid_engine_tb;
     hold_completions = 1'b0;
     latency_min = 4;
     latency_max = 40;
-    pair_banks = 1'b1;
-    bank_turn = 2'd0;
     dcpl_gap_percent = 0;
     error_percent = 0;
     completions_taken = 0;
@@ -1320,6 +1385,7 @@ module raid_engine_tb;
       port_refused[q] = 0;
       port_idle[q] = 0;
     end
+    both_refused = 0;
     hcpl_mode = 0;
     hcpl_percent = 100;
     hcpl_pending = 1'b0;
@@ -1328,6 +1394,8 @@ module raid_engine_tb;
     apb_busy = 1'b0;
     next_tag = 0;
     outstanding_limit = TAGS;
+    raid5_sets_in_turn = 1'b0;
+    raid5_sent = 0;
 
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -1386,34 +1454,53 @@ module raid_engine_tb;
 
   // Children per 100 cycles at saturation are counted where they retire:
   // in the steady state every child taken is retired, and the retired count
-  // does not move with the number of children in flight.
-  task automatic measure_saturated(int warm_cycles, int window, output real children_rate,
-                                   output real issue_rate, output int backlog_low);
+  // does not move with the number of children in flight. The figure is
+  // rounded down to 0.1, so that a single completion short of two a cycle
+  // shows in it. The window ends the traffic.
+  task automatic measure_saturated(string run, string figure);
     longint completions_start;
     longint children_start;
     longint refused_start;
     longint idle_start;
-    cycles(warm_cycles);
+    longint both_start;
+    longint retired;
+    longint idle;
+    int     backlog_low;
+    real    rate;
+    cycles(WARM_CYCLES);
     completions_start = completions_taken;
     children_start = children_taken;
     refused_start = port_refused[0] + port_refused[1];
     idle_start = port_idle[0] + port_idle[1];
+    both_start = both_refused;
     backlog_low = 1 << 30;
-    for (int i = 0; i < window; i++) begin
+    repeat (WINDOW_CYCLES) begin
       @(tick);
       if (due_queue.size() < backlog_low) backlog_low = due_queue.size();
     end
-    children_rate = 100.0 * real'(completions_taken - completions_start) / real'(window);
-    $display("window: %0d completion offers refused, %0d port cycles with nothing to offer",
-             port_refused[0] + port_refused[1] - refused_start, port_idle[0] + port_idle[1] - idle_start);
-    issue_rate = 100.0 * real'(children_taken - children_start) / real'(window);
+    traffic_stop = 1'b1;
+
+    retired = completions_taken - completions_start;
+    idle = port_idle[0] + port_idle[1] - idle_start;
+    rate = real'(retired * 1000 / WINDOW_CYCLES) / 10.0;
+    $display("%s: %0d completions retired and %0d children taken in %0d cycles after %0d of warm-up", run,
+             retired, children_taken - children_start, WINDOW_CYCLES, WARM_CYCLES);
+    $display("%s: %0d cycles with completions waiting on both ports and both dcplN_ready low", run,
+             both_refused - both_start);
+    $display("%s: %0d completion offers refused, %0d port cycles with nothing to offer, lowest backlog %0d", run,
+             port_refused[0] + port_refused[1] - refused_start, idle, backlog_low);
+    $display("FIGURE %s %0.1f", figure, rate);
+    if (idle != 0) bench_error($sformatf("%s: the completion backlog ran dry in the window", run));
+    if (rate < real'(SUSTAINED_MIN))
+      fail($sformatf("%s: %0.1f children retired per 100 cycles, below %0d", run, rate, SUSTAINED_MIN));
   endtask
 
   bit traffic_stop;
 
+  // A negative count sends until traffic_stop is set.
   task automatic traffic(int requests, int raid5_share, int max_strips, int stripe_bits = 24);
     traffic_stop = 1'b0;
-    for (int i = 0; i < requests && !finished && !traffic_stop; i++) begin
+    for (int i = 0; (requests < 0 || i < requests) && !finished && !traffic_stop; i++) begin
       wait_tag_free(next_tag);
       send_request(mixed_request(next_tag, raid5_share, max_strips, stripe_bits));
       next_tag = (next_tag + 1) % TAGS;
@@ -1421,25 +1508,29 @@ module raid_engine_tb;
   endtask
 
   task automatic test_workload();
-    real children_rate;
-    real issue_rate;
-    int backlog_low;
     load_standard_map();
     latency_min = 20;
     latency_max = 200;
-    pair_banks = 1'b1;
     error_percent = 1;
+    // A write to a random stripe can wait for a lock that is held while its
+    // completions cross the backlog. A few such waits fill the wait list and
+    // hold the request port until the backlog runs dry, so the writes take
+    // the lock sets in turn instead.
+    raid5_sets_in_turn = 1'b1;
     fork
-      traffic(3600, 25, 4);
-      measure_saturated(1900, 1000, children_rate, issue_rate, backlog_low);
+      traffic(-1, 25, 4);
+      measure_saturated("workload", "sustained_children_per_100_cycles");
     join
     wait_idle("workload");
     check_counters("workload");
-    $display("workload: %0d requests, %0d children, %0d completions, lowest backlog %0d", host_accepted,
-             children_taken, completions_taken, backlog_low);
-    $display("workload: children taken at the ports %0.1f per 100 cycles in the window", issue_rate);
-    if (backlog_low == 0) $display("workload: note: the completion backlog ran dry in the window");
-    $display("FIGURE sustained_children_per_100_cycles %0.1f", children_rate);
+
+    // random stripes, whose lock waits must match the hand-overs
+    raid5_sets_in_turn = 1'b0;
+    traffic(3600, 25, 4);
+    wait_idle("workload, random stripes");
+    check_counters("workload, random stripes");
+    $display("workload: %0d requests, %0d children, %0d completions", host_accepted, children_taken,
+             completions_taken);
   endtask
 
   // ==========================================================================
@@ -1546,30 +1637,23 @@ module raid_engine_tb;
   // ==========================================================================
 
   task automatic test_raid5();
-    real children_rate;
-    real issue_rate;
-    int backlog_low;
     load_standard_map();
     latency_min = 20;
     latency_max = 200;
-    pair_banks = 1'b1;
     outstanding_limit = 512;
+    traffic_stop = 1'b0;
     fork
-      begin
-        for (int i = 0; i < 2600 && !finished; i++) begin
-          wait_tag_free(next_tag);
-          // stripes 0 to 1023 of one volume fill each lock set with two keys
-          send_request(raid5_request(6, 64'(i % 1024), 1, next_tag));
-          next_tag = (next_tag + 1) % TAGS;
-        end
+      for (int i = 0; !traffic_stop && !finished; i++) begin
+        wait_tag_free(next_tag);
+        // stripes 0 to 1023 of one volume fill each lock set with two keys
+        send_request(raid5_request(6, 64'(i % 1024), 1, next_tag));
+        next_tag = (next_tag + 1) % TAGS;
       end
-      measure_saturated(1200, 1000, children_rate, issue_rate, backlog_low);
+      measure_saturated("raid5", "raid5_sustained_children_per_100_cycles");
     join
     wait_idle("raid5");
     check_counters("raid5");
-    $display("raid5: %0d writes, %0d children, lowest backlog %0d, children taken %0.1f per 100 cycles",
-             host_accepted, children_taken, backlog_low, issue_rate);
-    $display("FIGURE raid5_sustained_children_per_100_cycles %0.1f", children_rate);
+    $display("raid5: %0d writes, %0d children", host_accepted, children_taken);
   endtask
 
   // ==========================================================================
@@ -1884,17 +1968,6 @@ module raid_engine_tb;
     end
   endtask
 
-  // A stripe below 2^29 whose lock key has the given set and check.
-  function automatic longint unsigned stripe_for(int volume, int set_index, int check);
-    logic [19:0] high;
-    logic [8:0]  low;
-    logic [7:0]  vol;
-    vol = 8'(volume);
-    high = 20'(check) ^ {vol[3:0], 16'd0} ^ {16'd0, vol[7:4]};
-    low = 9'(set_index) ^ high[8:0] ^ high[17:9] ^ {7'd0, high[19:18]} ^ {1'b0, vol};
-    return {35'd0, high, low};
-  endfunction
-
   // A full set: its way-0 holder is released in the slot where a third key
   // acquires. The third key must not take the way that is still held.
   task automatic full_set_slot_sweep();
@@ -2180,7 +2253,8 @@ module raid_engine_tb;
   // dcpl1_ready trace whichever bank its tags select. With the host
   // completion port held, completions come one every six cycles on port 0
   // until the bank's host completions back up, then one a cycle on port 1
-  // until its queue is short of room. Completions must be held by the caller.
+  // until its queue is short of room, which is after one entry less than it
+  // holds. Completions must be held by the caller.
   task automatic bank_stall_case();
     string trace[4];
     int taken[4];
@@ -2215,18 +2289,28 @@ module raid_engine_tb;
         fail($sformatf("a stalled bank %0d takes %0d completions one a cycle, bank 0 takes %0d", bank, taken[bank],
                        taken[0]));
     end
-    if (taken[0] == 0) fail("a stalled bank takes no completion one a cycle");
+    if (taken[0] != BANK_QUEUE_ENTRIES - 1)
+      fail($sformatf("a stalled bank takes %0d completions one a cycle, expected %0d", taken[0],
+                     BANK_QUEUE_ENTRIES - 1));
     $display("completion: a stalled bank takes %0d completions one a cycle", taken[0]);
   endtask
 
-  // Twelve fillers stall bank 0 behind the held host port. The start offset
-  // and filler count set the parity at which the bank queue fills, and a
-  // ninth entry would overwrite its head, seen as a lost or early completion.
+  // Twelve fillers stall bank 0 behind the held host port, and a thirteenth
+  // stays in its queue. Victims then come from both ports until ready falls,
+  // which leaves the queue full when the fillers left in it and the lead's
+  // single completion make an even count, and one entry short otherwise. An
+  // entry past the last would overwrite the head, seen as a lost or early
+  // completion.
   task automatic bank_overflow_case();
     localparam int VICTIMS = 24;
+    string levels;
+    levels = "";
     for (int fillers = 12; fillers <= 13; fillers++) begin
       for (int lead = 0; lead < 3; lead++) begin
         int id;
+        int held;
+        int expected;
+        longint taken;
 
         // fillers of one child, victims of two, every tag in bank 0
         id = records.size();
@@ -2244,10 +2328,17 @@ module raid_engine_tb;
         cycles(40);
 
         // first completion of every victim, back to back on both ports
+        taken = port_taken[0] + port_taken[1];
         for (int k = 0; k < VICTIMS / 2; k++) offer_held(576 + 4 * k, lead == 2 ? 1 : 0);
         if (lead != 0) @(tick);
         for (int k = VICTIMS / 2; k < VICTIMS; k++) offer_held(576 + 4 * k, lead == 2 ? 0 : 1);
         cycles(60);
+        held = fillers - 12 + int'(port_taken[0] + port_taken[1] - taken);
+        expected = BANK_QUEUE_ENTRIES - (fillers - 12 + (lead != 0 ? 1 : 0)) % 2;
+        levels = {levels, $sformatf(" %0d", held)};
+        if (held != expected)
+          fail($sformatf("stalled bank 0 with %0d fillers, lead %0d: holds %0d completions, expected %0d", fillers,
+                         lead, held, expected));
 
         // release the host port, then the second completions
         hcpl_mode = 0;
@@ -2256,33 +2347,41 @@ module raid_engine_tb;
         wait_idle($sformatf("bank 0 full, %0d fillers, lead %0d", fillers, lead));
       end
     end
-    $display("completion: bank 0 filled from both ports while stalled, no completion lost");
+    $display("completion: bank 0 filled from both ports while stalled to%s entries, no completion lost", levels);
   endtask
 
-  // A stalled bank 0 holding six completions still has room for two more,
+  // A stalled bank 0 two entries short of full still has room for two more,
   // so a stream of one a cycle to bank 1 on port 1 is never refused.
   task automatic bank_room_case();
-    localparam int HELD = 6;
+    localparam int HELD = BANK_QUEUE_ENTRIES - 2;
     int id;
+    int waited;
     longint refused;
     longint taken;
     longint start;
 
-    // fillers, six one-child reads in bank 0 and a read of 32 strips in bank 1
+    // fillers, one-child reads for bank 0 and a read of 32 strips in bank 1
     id = records.size();
     for (int k = 0; k < 12 + HELD; k++)
       send_request(make_request(OP_READ, 0, 64'h32_0000 + 64'(k) * 64, 8, 512 + 4 * k));
     send_request(make_request(OP_READ, 0, 64'h33_0000, 32 * 64, 601));
     for (int i = id; i <= id + 12 + HELD; i++) wait_sent(i);
 
-    // stall the bank, then six more
+    // stall the bank, then fill it one a cycle
     hcpl_mode = 2;
     cycles(4);
     for (int k = 0; k < 12; k++) offer_held(512 + 4 * k, 0);
     while (inject[0].size() != 0 || offer_valid[0]) @(tick);
     cycles(40);
+    taken = port_taken[0];
     for (int k = 12; k < 12 + HELD; k++) offer_held(512 + 4 * k, 0);
-    while (inject[0].size() != 0 || offer_valid[0]) @(tick);
+    waited = 0;
+    while ((inject[0].size() != 0 || offer_valid[0]) && waited < 4 * HELD) begin
+      @(tick);
+      waited++;
+    end
+    if (port_taken[0] - taken != HELD)
+      fail($sformatf("a stalled bank 0 took %0d of %0d completions", port_taken[0] - taken, HELD));
     cycles(20);
 
     // bank 1 on port 1
@@ -2295,7 +2394,7 @@ module raid_engine_tb;
       fail($sformatf("with bank 0 holding %0d, port 1 refused %0d of 32 completions to bank 1 in %0d cycles", HELD,
                      port_refused[1] - refused, cycle - start));
     hcpl_mode = 0;
-    wait_idle("bank 0 holding six");
+    wait_idle("bank 0 two short of full");
   endtask
 
   // A completion for a free tag meets the allocation of a new request with
@@ -2668,7 +2767,6 @@ module raid_engine_tb;
     hcpl_percent = 40;
     host_gap_percent = 30;
     dcpl_gap_percent = 40;
-    pair_banks = 1'b0;
     error_percent = 3;
     traffic(600, 25, 6);
     wait_idle("random ready");
@@ -2713,6 +2811,83 @@ module raid_engine_tb;
   // Test: reset
   // ==========================================================================
 
+  // Children held at the fabric across an APB reset and a core reset
+  // `gap_ns` apart, then requests that reuse their tags. Resets that never
+  // overlap step the generation once, so the held completions come back
+  // stale and complete nothing. Resets that overlap are a joint reset, which
+  // the fabric meets by dropping its children.
+  task automatic reset_pair_point(bit apb_first, real gap_ns);
+    string      first;
+    string      second;
+    string      where;
+    int         id;
+    int         stale;
+    logic [1:0] old_generation;
+    first = "core";
+    second = "APB";
+    if (apb_first) begin
+      first = "APB";
+      second = "core";
+    end
+    if (gap_ns >= 0.0) where = $sformatf("%s reset %0.0f ns after the %s reset", second, gap_ns, first);
+    else where = $sformatf("%s reset overlapping the %s reset by %0.0f ns", second, first, -gap_ns);
+
+    // children held across the resets
+    hold_completions = 1'b1;
+    id = records.size();
+    send_request(make_request(OP_READ, 0, 64'h6000, 2 * 64, 820));
+    send_request(raid5_request(6, 64'h6262, 1, 821));
+    wait_sent(id + 1);
+    old_generation = generation;
+    reset_in_turn(apb_first, gap_ns);
+    wait_core_ready(where);
+
+    // the same tags again, then the held completions
+    map_commit(8'd0, standard_entry(0));
+    map_commit(8'd6, standard_entry(6));
+    id = records.size();
+    send_request(make_request(OP_READ, 0, 64'h6000, 2 * 64, 820));
+    send_request(raid5_request(6, 64'h6262, 1, 821));
+    wait_sent(id + 1);
+    if (waited(id + 1)) fail($sformatf("%s: a stripe held before the resets is still held", where));
+    stale = return_stale_completions();
+    if (stale != (gap_ns < 0.0 ? 0 : 6))
+      bench_error($sformatf("%s: %0d completions held across the resets", where, stale));
+    cycles(40);
+    if (records[id].host_done || records[id + 1].host_done)
+      fail($sformatf("%s: completions held across the resets completed a new request", where));
+    release_tag(820, 8'h00, 1);
+    release_tag(821, 8'h00, 0);
+    hold_completions = 1'b0;
+    wait_idle(where);
+    check_counters(where);
+    $display("reset: %s: generation %0d after %0d, %0d completions stale", where, generation, old_generation, stale);
+  endtask
+
+  // Gaps of 0 to 60 ns in both orders. Each point must start from a
+  // generation other than 0, where a cleared count and a step would both end
+  // at 1, so a pair that overlaps by 15 ns or more, in alternate orders,
+  // takes the place of a step from 3 and brings the generation back to 1.
+  task automatic reset_gap_sweep();
+    int apart;
+    int overlaps;
+    apart = 0;
+    overlaps = 0;
+    map_commit(8'd0, standard_entry(0));
+    map_commit(8'd6, standard_entry(6));
+    for (int order = 0; order < 2; order++) begin
+      for (int gap = 0; gap <= 60; gap += 5) begin
+        if (generation != 2'd1 && generation != 2'd2) begin
+          reset_pair_point(overlaps % 2 == 0, -15.0 - 5.0 * real'(overlaps / 2));
+          overlaps++;
+        end
+        reset_pair_point(order == 0, real'(gap));
+        apart++;
+      end
+    end
+    $display("reset: %0d pairs of resets 0 to 60 ns apart and %0d overlapping pairs", apart, overlaps);
+  endtask
+
   task automatic test_reset();
     logic [31:0] data;
     map_entry_t entry;
@@ -2721,7 +2896,6 @@ module raid_engine_tb;
     int commit_waits;
     int waits;
     int id;
-    int stale;
     bit error;
     logic [31:0] unused;
 
@@ -2760,19 +2934,7 @@ module raid_engine_tb;
     if (waited(id)) fail("a stripe held before the core reset is still held after its sweep");
     send_request(raid5_request(6, 64'h5151, 1, 71));
     cycles(30);
-    stale = 0;
-    begin
-      completion_t keep[$];
-      foreach (held_queue[i])
-        if (held_queue[i].cpl.generation != generation) begin
-          inject[stale % 2].push_back(held_queue[i]);
-          stale++;
-        end else begin
-          keep.push_back(held_queue[i]);
-        end
-      held_queue = keep;
-    end
-    if (stale != 4) bench_error("children held across the reset");
+    if (return_stale_completions() != 4) bench_error("children held across the reset");
     cycles(60);
     if (records[id + 1].issued != 0) fail("stale completions released a new lock holder");
     if (records[id].host_done) fail("stale completions completed a new request");
@@ -2893,6 +3055,9 @@ module raid_engine_tb;
       end
     join
     apb_expect(ADDR_STAGE, 32'h1357_9bdf, "staging word written right after the APB reset");
+
+    // resets in turn with children held at the fabric
+    reset_gap_sweep();
     load_standard_map();
     traffic(100, 25, 4);
     wait_idle("reset end");
@@ -2934,7 +3099,7 @@ module raid_engine_tb;
   end
 
   initial begin : watchdog
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin end
     #1;
     while (cycle < longint'(watchdog_cycles)) @(tick);
