@@ -173,9 +173,10 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        writing a map entry, it could reset the core end of the command channel
        in the middle of the write and tear the entry.
      - high
-     - ``presetn`` is synchronised into ``core_clk`` for the core end of the
-       command channel, so a map write that has started finishes whole.
-       ``rst_n`` is synchronised into ``pclk`` for the APB end in the same way.
+     - The core end of the command channel is reset by ``rst_n`` alone and
+       takes the request dropped by ``presetn`` as the end of the handshake,
+       so a map write that it has taken finishes whole. The APB end sees a
+       core reset through the synchronised core ready.
      - ``+test=reset`` (each reset in each cycle of an APB-to-core transfer,
        entry read back whole)
    * - S4

@@ -210,24 +210,27 @@ Reset        Domain      Minimum low time
 ``presetn``  apb_clk     200 ns (10 ``pclk`` cycles), both clocks running
 ===========  ==========  ==========================================
 
-The minimum covers the far end of each reset, which samples it through a
-synchroniser on the other clock (RAID Mapping Engine Specification, section
-9.5). The next table gives what each reset does.
+The minimum makes sure that the synchronisers of the reset generation sample
+each reset (RAID Mapping Engine Specification, section 9.5). The next table
+gives what each reset does.
 
 =============  ==================================================================
 Reset          Effect
 =============  ==================================================================
-core alone     Every ``core_clk`` flop is cleared at once, and requests in flight
-               are lost without a host completion. After release the generation
+core alone     The core is cleared at once, and requests in flight are lost
+               without a host completion. After release the generation
                advances by one, and the init sweep holds ``hreq_ready`` and both
                ``dcplN_ready`` low for 512 to 530 ``clk`` cycles. The map is then
                empty, and completions of earlier children are dropped as stale.
                APB commands end with ``pslverr`` until the sweep is done.
-APB alone      Every ``apb_clk`` flop is cleared at once and ``pready`` is held
-               low. A map write that the core has started finishes whole. Core
+APB alone      The APB slave and the staging words are cleared at once and
+               ``pready`` is held low. A map write that the core has taken
+               finishes whole, and one that it has not taken is dropped. Core
                traffic, the counters, the map and the generation are kept.
 joint          Both of the above, and the generation is cleared to 0. The first
-               release of ``rst_n`` sets it to 1.
+               release of ``rst_n`` sets it to 1. Which overlaps of the two
+               resets are taken as joint is given in RAID Mapping Engine
+               Specification, section 9.4.
 =============  ==================================================================
 
 Further detail is given in RAID Mapping Engine Specification, section 9.4,
@@ -254,10 +257,13 @@ Rule   Party   Requirement
 6      fabric  No write of a RAID-5 set starts until all of the set's old reads have
                returned. Each child of the set carries their number (m + 1) in
                ``cmdN_data[95:92]``.
-7      fabric  Every outstanding child is discarded before a joint reset ends, and
-               every completion is returned or discarded before the fourth core
-               reset after its child was sent, when the 2-bit generation repeats.
+7      fabric  Every outstanding child is discarded before the end of any reset in
+               which ``rst_n`` and ``presetn`` are low together, however short
+               the overlap, and every completion is returned or discarded before
+               the fourth core reset after its child was sent, when the 2-bit
+               generation repeats.
 8      both    Each reset is held low for at least 200 ns with both clocks running.
+               Outside a reset either clock may stop.
 9      both    ``test_mode`` and ``scan_en`` are 0 in functional operation.
 =====  ======  ========================================================================
 

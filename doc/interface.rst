@@ -320,7 +320,8 @@ the engine stamps on its children and checks on the completions.
 MAP_COMMIT writes STAGE0 to STAGE3 into the entry whose index is in bits 7:0
 of the written data, and it counts one map commit. All four words of the entry
 change at one ``clk`` edge. MAP_READ copies the entry whose index is in bits
-7:0 into READBACK0 to READBACK3. SNAPSHOT copies all sixteen counters at one
+7:0 into READBACK0 to READBACK3, and READBACK returns every bit as committed,
+reserved bits included. SNAPSHOT copies all sixteen counters at one
 ``clk`` edge into COUNT0 to COUNT15. The staging words and the index are
 copied at the first ``pclk`` edge of the command access, and the next access
 can start only after it has ended, so a STAGE write changes only later
@@ -350,7 +351,7 @@ Index  Counter               Counts
 9      bad volume            requests completed with ``STATUS_BAD_VOLUME``
 10     bad request           requests completed with ``STATUS_BAD_REQUEST``
 11     member errors         drive completions of the current generation with a
-                             non-zero status
+                             non-zero status, applied or dropped
 12     stale completions     drive completions of another generation, dropped
 13     free-tag completions  drive completions for a tag with no valid context, dropped
 14     tag reuse             allocations over a valid context
@@ -415,11 +416,16 @@ reset leaves plain APB accesses unaffected.
 
 A core reset drops every request in flight, and those requests get no host
 completion. Host completions waiting to be taken are lost. A child that was
-offered but not taken is withdrawn. The counters are cleared. When the reset is
-released the reset generation advances by one, so completions of the children
-sent before the reset are counted as stale and dropped when they arrive. The
-APB staging registers keep their values. A command access that is waiting
-when the core is reset ends with ``pslverr``, and commands end with
+offered but not taken is withdrawn. The counters are cleared. The reset
+generation advances by one after the release, before any child can be sent, at
+the ``clk`` edge given in RAID Mapping Engine Specification, section 9.4. The
+completions of the children sent before the reset are therefore counted as
+stale and dropped when they arrive. A second core reset asserted before any
+``clk`` edge has sampled the release of the first is taken with it, and the
+generation advances once for both. No child can be sent between the two, so
+no completion is misjudged, and a later core reset advances the generation
+again. The APB staging registers keep their values. A command access that is
+waiting when the core is reset ends with ``pslverr``, and commands end with
 ``pslverr`` until the init sweep is done. Plain register accesses are served
 throughout.
 
@@ -427,20 +433,26 @@ throughout.
 -------------------
 
 An APB reset clears the staging registers and holds ``pready`` low. An access
-in progress is abandoned. The core end of the command channel is cleared at a
-``clk`` edge, so a MAP_COMMIT that the core has started is finished whole and
-the entry holds either its old or its new value, never a mix of the two. A
-command that the core has not started is dropped. Traffic on the ``clk`` ports
-continues unaffected, and the map, the counters and the reset generation are
-kept.
+in progress is abandoned. The core end of the command channel is reset by
+``rst_n`` alone. The APB reset drops the command request, which the core end
+takes as the normal end of the handshake, and the core end finishes a command
+that it has already taken. A MAP_COMMIT is therefore finished whole or
+dropped, and the entry holds either its old or its new value, never a mix of
+the two. Traffic on the ``clk`` ports continues unaffected, and the map, the
+counters and the reset generation are kept.
 
 7.4 Joint Reset
 ---------------
 
 When both resets are low together, both of the above take place and the
 reset generation is cleared. The first release of the core reset sets it to 1,
-whichever reset is released first. The fabric must discard every outstanding
-child before a joint reset ends (section 10).
+whichever reset is released first. An overlap at least as long as the one
+given in RAID Mapping Engine Specification, section 9.4, is always taken as a
+joint reset, and a shorter one may be taken either way. Resets that do not
+overlap are two resets alone and never clear the generation, except for a gap
+shorter than a flop's sampling window, which counts as an overlap. The fabric
+must discard every outstanding child before the end of any reset in which both
+resets are low together, however short the overlap (section 10).
 
 7.5 Reset Length and First Access
 ---------------------------------
@@ -452,7 +464,8 @@ Mapping Engine Specification, section 9.5.
 An APB access may start in the first ``pclk`` cycle after ``presetn`` rises.
 Its access phase waits with ``pready`` low until the slave has left reset, at
 the second ``pclk`` edge after ``presetn`` rises, and it then completes
-normally. A request or completion offered in the first ``clk`` cycle after
+normally. STATUS reads the core state in the first access after an APB
+reset. A request or completion offered in the first ``clk`` cycle after
 ``rst_n`` rises waits until its ready rises at the end of the init sweep.
 
 8. Requests That Meet
@@ -498,18 +511,24 @@ way that is still held, even when one of them is released in its cycle.
 Children of different requests go out in the order in which the host port took
 the requests, with one exception. A RAID-5 write that waits for its lock is
 overtaken by later requests, and its children go out after the release that
-hands it the lock.
+hands it the lock. Its set can then go out between two child cycles of a later
+plain request, while the cycles of the set itself stay consecutive.
 
 8.4 Same Tag on Two Requests
 ----------------------------
 
 A tag must name one outstanding request at a time. A request accepted with
-the tag of an outstanding request is a host error, and it is counted as tag
-reuse when its context is allocated. The engine sends the children of both
-requests and never hangs. If the earlier request held a stripe lock, that lock
-is released. The two requests get one host completion between them, whose
-status and time are not specified, and completions that arrive after it are
-counted as free-tag completions.
+the tag of an outstanding request is a host error. The engine sends the
+children of both requests and never hangs. When the later request's context is
+allocated while the earlier one is still outstanding, the allocation is counted
+as tag reuse, and if the earlier request held a stripe lock, that lock is
+released.
+The two requests then get one host completion between them, whose status and
+time are not specified, and completions that arrive after it are counted as
+free-tag completions. A RAID-5 write that waits for the lock of an earlier
+RAID-5 write with the same tag (section 8.1) is allocated after the earlier
+context has reached zero, so each request gets its own host completion and no
+reuse is counted.
 
 A request that completes at once with a check status allocates no context. Its
 completion has no effect on an outstanding request with the same tag.
@@ -526,9 +545,10 @@ is applied alone.
 
 The fabric returns more completions than children only when it breaks
 integration rule 4. If a merged pair takes the count past zero, the request
-completes once and the surplus completion is counted only as a drive
+completes once and the surplus completion is not counted as a free-tag
 completion. A surplus completion in any later cycle finds the tag free and is
-counted as a free-tag completion.
+counted as a free-tag completion. A surplus or free-tag completion with a
+non-zero status is also counted as a member error (section 5.4).
 
 8.6 Same Bank
 -------------
@@ -557,13 +577,15 @@ completion.
 
 A MAP_COMMIT changes all four words of an entry at one ``clk`` edge, and a
 lookup of that entry in the same cycle is held off for one cycle. A request
-therefore uses either the whole old entry or the whole new one. A request
+therefore uses either the whole old entry or the whole new one. A request uses
+the entry as it stands at its lookup, which is the ``clk`` edge after its
+handshake in an idle engine and later while the pipeline is stalled. A request
 taken by the host port after the MAP_COMMIT access has ended uses the new
-entry. A request taken while the access waits may use either. A request that
-has passed its lookup, including a RAID-5 write waiting for its lock, keeps the
-entry that it read. The host must stop traffic to a volume before changing its
-entry, because the engine does not order a change of geometry against the
-locks and children in flight.
+entry. A request taken while the access waits, or shortly before it starts,
+may use either. A request that has passed its lookup, including a RAID-5 write
+waiting for its lock, keeps the entry that it read. The host must stop traffic
+to a volume before changing its entry, because the engine does not order a
+change of geometry against the locks and children in flight.
 
 8.9 APB During a Core Reset
 ---------------------------
@@ -666,6 +688,9 @@ core reset during port transfers       7.2        ``reset``         a core reset
                                                                     while it is low, and no host completion for the lost requests
 APB reset during port traffic          7.3        ``reset``         an APB reset alone in mid-traffic, every transfer checked
 APB reset during a MAP_COMMIT          7.3        ``reset``         an APB reset in each cycle of the commit: old or new entry
+APB and core resets 0 to 60 ns apart   7.4        ``reset``         ``reset_gap_sweep``: in either order, with children held at the
+                                                                    fabric, the generation steps once and the held completions
+                                                                    are stale; overlaps of 15 to 45 ns clear the generation
 transfers offered as a reset ends      7.5        ``reset``         a request and a completion held on their ports across a core
                                                                     reset; APB accesses in the first cycle after the APB reset
 completions across a core reset        8.10       ``reset``         stale completions after a reset in mid-traffic; a RAID-5
@@ -709,7 +734,9 @@ bank takes its slot in that cycle. A stream of completions of different tags
 that all fall in one bank is therefore retired at one a cycle, and the bank
 queue fills until ``dcplN_ready`` falls. A single outstanding request of many
 strips has one tag, so both ports retire its completions at two a cycle when
-they arrive in pairs.
+they arrive in pairs. Completions of many tags, returned in the order in which
+they fall due, are retired at two a cycle, because the sixteen entries of each
+bank queue absorb the runs of completions that fall in one bank.
 
 10. Integration Rules
 =====================
@@ -725,8 +752,10 @@ The host, the fabric and the system around the engine must keep these rules:
 5. The fabric starts no write of a RAID-5 set until all of the set's old reads
    have returned. Every child of the set carries their number (m + 1) in bits
    95:92.
-6. The fabric discards every outstanding child before a joint reset ends, and
-   returns or discards every child's completion before the fourth core reset
-   after the child was sent, because the 2-bit generation then repeats.
+6. The fabric discards every outstanding child before the end of any reset in
+   which both resets are low together, however short the overlap, and returns
+   or discards every child's completion before the fourth core reset after the
+   child was sent, because the 2-bit generation then repeats.
 7. Each reset is held low for at least 200 ns with both clocks running.
+   Outside a reset either clock may stop.
 8. ``test_mode`` and ``scan_en`` are 0 in functional operation.

@@ -18,7 +18,7 @@ request is completed to the host when the last one has returned. An APB slave
 loads the map and reads the event counters.
 
 The engine is one flat block on sky130hd (sky130_fd_sc_hd cells), closed at
-80 MHz at ss_100C_1v60 with ten SRAM macros and about 42,000 standard cells
+80 MHz at ss_100C_1v60 with ten SRAM macros and about 44,600 standard cells
 after synthesis (section 1.2). It has no hardened partition, so ``raid_engine``
 is the only sign-off level. Two clocks are used. ``core_clk`` (port ``clk``,
 12.5 ns) runs everything but the APB slave, and ``apb_clk`` (port ``pclk``,
@@ -72,13 +72,13 @@ The requirements planned about 35,000 placed standard cells, a figure
 estimated unit by unit before the first synthesis. The first synthesis gave
 44,620 cells at 16 entries and 38,779 at 8 (ten macros included), both above
 the estimate, so the least value was taken. The planned size is now the
-measured count, about 42,000 standard cells after synthesis with
+measured count, about 44,600 standard cells after synthesis with
 ``WAIT_ENTRIES`` at 8 and every unit at its specified size. The placed count
 is that figure plus the buffers, repair cells and clock-tree cells that the
 flow adds.
 
 The following table sets the estimate of each unit against its count in the
-synthesised netlist of run p19. Cells are standard cells, and the macros are
+synthesised netlist of run g1. Cells are standard cells, and the macros are
 counted apart. Registers are the flip-flops among the cells, so clock gates
 count as cells only. The wrappers are counted in their own rows, as in the
 estimates, and the count of a unit leaves out the wrappers instanced in it.
@@ -570,8 +570,13 @@ FIGURE line                                  Measured over                      
 The workload run offers more than the engine can retire. It covers every level
 and opcode, makes a quarter of its requests RAID-5 writes, uses sequential
 tags, and answers each child after 20 to 200 cycles on both completion ports.
-Its steady state is set by the completion ports, which retire two children a
-cycle (section 5.3).
+Its RAID-5 writes take the lock sets in turn, because the throughput of
+colliding writes follows ``WAIT_ENTRIES`` (section 1.2) and is not part of the
+figure. Both sustained figures are measured over 30,000 cycles, with the
+completions returned in the order in which they fall due and with no
+arrangement by bank. The steady state is then
+set by the completion ports, which take two completions a cycle, and the bank
+queues (section 5.1) absorb the cycles in which both fall in one bank.
 
 4.4 Request Port Stalls
 -----------------------
@@ -639,9 +644,9 @@ into one operation that decrements the count by two and carries both members
 and statuses. Each completion, or merged pair, is written into the queue of its
 bank (bank = tag[1:0]). The queues sit beside the parent banks, far from the
 ports, so the checked and merged completions are registered once more before
-they are written. Each bank queue is eight entries deep and takes two entries
-a cycle, one from each port. ``dcplN_ready`` is a flop, and it is high only
-while every bank queue has room for the completions in the capture and
+they are written. Each bank queue is sixteen entries deep and takes two
+entries a cycle, one from each port. ``dcplN_ready`` is a flop, and it is high
+only while every bank queue has room for the completions in the capture and
 checked registers, those taken in the current cycle and two more.
 
 Each bank of ``parent_table`` runs a read, capture and write-back pipeline with
@@ -702,9 +707,13 @@ The parent table keeps these rules:
    holder, the release of the old handle is sent, so the lock is never lost.
 
 Tag reuse is a host error. The engine still sends every child and never hangs.
-The two requests that share the tag get one host completion between them, when
-the new context reaches zero, and its status and time are not specified.
-Completions that arrive after that are counted as free-tag completions.
+When the later request's context is allocated while the earlier one is still
+outstanding, the two requests get one host completion between them, when the
+new context reaches zero, and its status and time are not specified.
+Completions that arrive after that are counted as free-tag completions. A
+RAID-5 write that waits for the lock of an earlier RAID-5 write with the same
+tag is allocated only after the earlier context has reached zero, so each gets
+its own host completion and no reuse is counted.
 
 6. Stripe Lock Protocol
 =======================
@@ -718,12 +727,24 @@ they leave out.
 
 The lock key of a RAID-5 write is (volume, stripe). The set is
 ``lock_set_hash(volume, stripe)``, 9 bits, and each way stores the 20-bit
-``lock_check_hash(volume, stripe)``, both defined in ``raid_pkg``. The table has
-512 sets of two ways, one way in each lock macro. Two keys with the same set
-and check are one key to the lock, so they are serialised, which is safe. Each
-RAID-5 write holds exactly one lock, from its grant until its host I/O
-completes, and costs one acquire and one release. Reads and the writes of other
-levels take no lock, and they are not ordered against RAID-5 writes.
+``lock_check_hash(volume, stripe)``, both defined in ``raid_pkg`` as follows,
+where the shorter terms are extended with zeros:
+
+* set = key[8:0] ^ key[17:9] ^ key[26:18] ^ key[35:27] ^ key[44:36] ^
+  key[52:45], with key = {volume[7:0], stripe[44:0]}
+* check = high[19:0] ^ high[39:20] ^ high[43:40], with
+  high = {volume[7:0], stripe[44:9]}
+
+The check leaves out the low nine bits of the stripe, which the set already
+uses. For the key of the RAID-5 example in section 3.4 (volume 3, stripe 5),
+key[8:0] = 5 and key[52:45] = 3 give set 6, and the check is
+high[39:20] = 0x30000, its only non-zero term.
+
+The table has 512 sets of two ways, one way in each lock macro. Two keys with
+the same set and check are one key to the lock, so they are serialised, which
+is safe. Each RAID-5 write holds exactly one lock, from its grant until its
+host I/O completes, and costs one acquire and one release. Reads and the writes
+of other levels take no lock, and they are not ordered against RAID-5 writes.
 
 6.2 Lock Stages
 ---------------
@@ -978,13 +999,15 @@ channel next to the data pins.
 7.3 Init Sweep
 --------------
 
-After a core reset each unit that owns macros writes every word invalid: the
-256 map entries, the 512 lock sets in both ways at once, and the 256 words of
-each parent bank. The lock sweep is the longest, at 512 cycles. Each unit then
+After a core reset each unit that owns macros writes every word 0: the 256
+map entries, the 512 lock sets in both ways at once, and the 256 words of each
+parent bank. The lock sweep is the longest, at 512 cycles. Each unit then
 raises its own ``*_init_done``, and the ports are enabled when all three are
-done, 512 to 530 ``core_clk`` cycles after ``rst_n`` rises. Until then ``hreq_ready`` and both ``dcplN_ready`` are low, and APB
-commands that need the core end with ``pslverr``. The map is therefore empty
-after every core reset and must be loaded again through APB.
+done, 512 to 530 ``core_clk`` cycles after ``rst_n`` rises. Until then
+``hreq_ready`` and both ``dcplN_ready`` are low, and APB commands that need
+the core end with ``pslverr``. The map is therefore empty after every core
+reset and must be loaded again through APB, and a MAP_READ of an entry not
+committed since the core reset returns 0 in all four words.
 
 8. Registers and Counters
 =========================
@@ -1016,12 +1039,14 @@ Address           Name            Access  Content
 -------------------
 
 MAP_COMMIT, MAP_READ and SNAPSHOT are commands that the APB side passes to the
-core. The APB end holds the staging words, the command and the index stable,
-then toggles a request bit that crosses to ``core_clk`` through ``sync_2ff``.
-The core end samples the held words only after its synchronised copy of the
-toggle has changed. It performs the command and toggles an acknowledge bit
-back, with the read-back words or the counter snapshot held stable in the same
-way. The APB access waits with ``pready`` low until the acknowledge arrives.
+core through a four-phase handshake. The APB end copies the staging words, the
+command and the index into a command copy, which has no reset, then raises a
+request that crosses to ``core_clk`` through ``sync_2ff``. The core end reads
+the command copy only after its synchronised request has risen. It performs
+the command and raises an acknowledge, with the read-back words or the counter
+snapshot held stable in the same way. The APB access waits with ``pready`` low
+until the acknowledge arrives, and the request and then the acknowledge fall
+before the next command can start.
 
 A commit writes all four map macros in one cycle, and a lookup of the same
 entry in that cycle is held off by one cycle, so a map entry changes only
@@ -1052,7 +1077,7 @@ Index  Name                      Increment  Event
 9      ``EVENT_BAD_VOLUME``      0 to 1     request completed with ``STATUS_BAD_VOLUME``
 10     ``EVENT_BAD_REQUEST``     0 to 1     request completed with ``STATUS_BAD_REQUEST``
 11     ``EVENT_MEMBER_ERRORS``   0 to 2     drive completion of the current generation with a
-                                            non-zero status
+                                            non-zero status, applied or dropped
 12     ``EVENT_STALE_CPL``       0 to 2     drive completion of another generation, dropped
 13     ``EVENT_FREE_TAG_CPL``    0 to 2     drive completion for a tag with no valid context,
                                             dropped
@@ -1173,24 +1198,26 @@ Signals cross between the clock domains only at these points:
 
 * The core reset enters ``core_clk`` and the APB reset enters ``apb_clk``,
   each through ``reset_sync``.
-* The APB reset enters ``core_clk`` for the core end of the command channel
-  and for the reset generation, and the core reset enters ``apb_clk`` for the
-  APB end, each through ``sync_2ff``.
-* The request and acknowledge toggles of the command channel cross through
+* The APB reset also enters ``core_clk`` through ``reset_sync``
+  (``u_apb_reset_core``), which clears only the read-back words and the counter
+  snapshot.
+* Both resets enter ``core_clk`` for the reset generation through ``sync_2ff``
+  without reset (``u_generation``).
+* Core ready and the generation qualifier enter ``apb_clk`` through
+  ``sync_2ff``, and the core reset reaches the APB end through them.
+* The request and acknowledge of the command channel cross through
   ``sync_2ff``.
-* Core ready and the reset generation enter ``apb_clk`` for STATUS through
-  ``sync_2ff``.
-* The held words of the command channel (staging words, command and index,
-  read-back words and counter snapshot) are sampled only after the toggle that
+* The held words (the command copy, the read-back words, the counter snapshot
+  and the generation read by STATUS) are sampled only after the level that
   qualifies them has passed its synchroniser.
 
 A held word is stable for at least two edges of the receiving clock before it
-is sampled. Its paths are bounded by a maximum delay of one receiving period
-(12.5 ns into ``core_clk``, 20 ns into ``apb_clk``) with clock latency
-ignored, and they are excluded from hold checks. The constraints use no
-blanket false path and no clock group. The reset generation changes only at
-the release of the core reset, while core ready is low, so STATUS may show
-the old or the new generation only during an init sweep.
+is sampled. Its paths are bounded by a maximum delay of one ``core_clk``
+period (12.5 ns) in both directions with clock latency ignored, and they are excluded from hold checks. The constraints use no
+blanket false path and no clock group. The reset generation changes only
+during a core reset and at its release, while core ready and the generation
+qualifier are low, so STATUS may show the old or the new generation only
+during a core reset or an init sweep.
 
 9.4 Resets
 ----------
@@ -1198,36 +1225,61 @@ the old or the new generation only during an init sweep.
 ``rst_n`` is the core reset and ``presetn`` the APB reset. Each is active low,
 asserts asynchronously and is released through a two-flop ``reset_sync`` in
 its own domain, which ``test_mode`` bypasses. Both clocks must run while a
-reset is held, because the far end of each reset and the clear of the
-generation act on clock edges.
+reset is held, because the far end of each reset and the synchronisers of the
+generation act on clock edges. Outside a reset either clock may stop. The core
+runs on while ``pclk`` is stopped, plain APB accesses are served while ``clk``
+is stopped, and a command waits until ``clk`` runs.
 
-A **core reset alone** clears every ``core_clk`` flop at once: the pipeline,
-the wait list, the issue buffer, the bank queues, the host completion FIFO,
-the counters and the core end of the command channel. Requests in flight are
-lost and get no host completion. The host and child ports stop at once, and
-the completion ports refuse completions. When the reset is released the
-generation advances by one, the init sweep runs, and the ports are enabled
-when it is done. Children sent before the reset may still complete afterwards,
-and their completions are dropped as stale because they carry the old
-generation. The APB end learns of the reset through its synchroniser. STATUS
-bit 0 falls, a command that is waiting ends with ``pslverr``, and further
-commands end with ``pslverr`` until the sweep is done. Plain register
-accesses continue.
+The reset generation (``reset_generation``) is held in two flops without
+reset. Both reset levels reach it through two-flop synchronisers of equal
+delay that have no reset of their own, so no asynchronously asserted signal
+reaches its data path. The generation is cleared at a ``clk`` edge at which
+both synchronised levels are low, and it advances by one when the synchronised
+``rst_n`` rises. That is the third ``clk`` edge after ``rst_n`` rises, or the
+fourth where ``rst_n`` rises within a flop's sampling window.
 
-An **APB reset alone** clears every ``apb_clk`` flop at once, including the
-staging words, and holds ``pready`` low. The core end of the command channel
-is cleared through the APB reset synchronised into ``core_clk``, at a clock
-edge, so a map write that has started in the core finishes whole and the entry
-is either the old one or the new one. The core is not otherwise affected.
-Requests, children, completions, the counters, the map and the generation are
-kept.
+A **core reset alone** clears the core at once: the pipeline, the wait list,
+the issue buffer, the bank queues, the host completion FIFO, the counters and
+the core end of the command channel. The read-back words and the counter
+snapshot are kept. Requests in flight are lost and get no host completion. The
+host and child ports stop at once, and the completion ports refuse
+completions. After the release the generation advances by one, the init sweep
+runs, and the ports are enabled when it is done. Children sent before the
+reset may still complete afterwards, and their completions are dropped as
+stale because they carry the old generation. The APB end learns of the reset
+through the synchronised core ready. STATUS bit 0 falls, a command that is
+waiting ends with ``pslverr``, and further commands end with ``pslverr`` until
+the sweep is done. Plain register accesses continue.
+
+An **APB reset alone** clears the ``apb_clk`` flops at once, including the
+staging words, and holds ``pready`` low. The exceptions are the command copy
+and the synchronisers of core ready and of the generation qualifier
+(``u_ready_sync`` and ``u_generation_sync`` in ``cmd_channel``), which have no
+reset. The synchronisers keep running, so STATUS shows the core state in the
+first access after the reset. In ``core_clk`` the APB reset clears only the
+read-back words and the counter snapshot, through ``u_apb_reset_core``, which
+asserts at once and is released after two ``clk`` edges. The core end of the
+command channel is reset by ``rst_n`` alone. The APB reset drops the request,
+which the core end sees as the normal end of the four-phase handshake, and the
+core end finishes a command that it has already taken from the command copy.
+A map write is therefore finished whole or dropped, and the entry is either
+the old one or the new one. Requests, children, completions, the counters, the
+map and the generation are kept.
 
 A **joint reset**, with both resets low together, does both of the above and
-also clears the generation to 0. The first release of the core reset then
-advances it to 1, whichever reset is released first. Because the generation
-starts again, a completion of a child sent before a joint reset could carry
-the current generation. The fabric must therefore discard every outstanding
-child before a joint reset ends.
+also clears the generation to 0. An overlap of at least 15 ns (one
+``core_clk`` period and a flop's sampling window, with margin) is always taken
+as a joint reset, and a shorter overlap may be taken either way. Resets that
+do not overlap are two resets alone, so the generation advances once for each
+core reset and is never cleared, but a gap between them shorter than a flop's
+sampling window counts as an overlap. The first release of the core reset
+after a joint reset advances the generation to 1, whichever reset is released
+first. Because the generation starts again, a completion of a child sent
+before a joint reset could carry the current generation. The fabric must
+therefore discard every outstanding child before the end of any reset in which
+both resets are low together, however short the overlap, which makes either
+outcome of a short overlap safe. The generation has no reset, so both resets
+must be asserted together at power-on, and the first generation after it is 1.
 
 The generation is a 2-bit count, so a completion held across four core resets
 would carry the current generation again. The fabric must return or discard
@@ -1240,22 +1292,33 @@ sent.
 Each reset must be held low for at least 200 ns, which is 16 ``core_clk``
 cycles and 10 ``apb_clk`` cycles. Within its own domain a reset acts at once,
 because every control flop has an asynchronous clear, and its release is
-delayed by two edges in ``reset_sync``. The length is set by the far ends,
-which see the reset only through a two-flop synchroniser on their own clock.
+delayed by two edges in ``reset_sync``. The APB reset also clears the
+read-back words and the counter snapshot at once, through
+``u_apb_reset_core``. Every other far end sees a reset through a two-flop
+synchroniser on its own clock. The level passes the two flops in two edges and
+acts at the third, or one edge later where it changes within a flop's sampling
+window. The table gives each such path and its longest delay, with the later
+edge in brackets.
 
-* The core reset reaches the APB end of the command channel in at most three
-  ``apb_clk`` edges (60 ns), and the APB end acts on it at the next edge, 80 ns
-  in all.
-* The APB reset reaches the core end of the command channel and the
-  generation clear in at most three ``core_clk`` edges (37.5 ns), and they act
-  at the next edge, 50 ns in all.
+=========================================  ====================  ===========================  ===============
+Path                                       Synchroniser          Action                       Delay
+=========================================  ====================  ===========================  ===============
+core reset to the APB end, as the fall of  ``u_ready_sync``      request falls, a waiting     60 ns (80 ns)
+core ready                                                       command ends
+APB reset to the core end of the command   ``u_request_sync``    acknowledge falls            37.5 ns (50 ns)
+channel, as the fall of the request
+either reset to the generation             ``u_generation``      generation cleared or        37.5 ns (50 ns)
+                                                                 advanced
+=========================================  ====================  ===========================  ===============
 
-A shorter pulse could fall between two samples of the far synchroniser and be
-missed. The far end would then keep a toggle state that no longer matches the
-end that was reset, or a joint reset would fail to clear the generation. At
-200 ns every far end samples the reset low at least ten times, which covers
-the longer of the two paths (80 ns) two and a half times. The init sweep
-follows the release and is not part of the reset length.
+The first two paths hold for a reset of any length, because core ready stays
+low until the init sweep is done and the request stays low until the next
+command. The length is set by the synchronisers of the generation, which can
+miss a reset shorter than one ``core_clk`` period and a flop's sampling window
+between two of their samples. A core reset missed there would leave the
+generation unchanged, and completions of children sent before it would be
+taken as current. At 200 ns they sample each reset low at least 15 times. The init sweep follows the
+release and is not part of the reset length.
 
 9.6 Test Mode and Scan
 ----------------------
