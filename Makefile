@@ -139,6 +139,7 @@ views:
 RCX_BUILD ?= build/rc_fit
 RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RCX_TABLE ?= flow/rc_table.csv
+RCX_TECH_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 RCX_DB    ?= $(RESULTS)/6_final.odb
 
 .PHONY: rc-fit correlation
@@ -150,11 +151,11 @@ RCX_DB    ?= $(RESULTS)/6_final.odb
 # header names it by its place there.
 rc-fit:
 	mkdir -p $(RCX_BUILD)
-	RC_FIT_DB=$(RCX_DB) RC_FIT_RULES=$(RCX_RULES) RC_FIT_OUT=$(RCX_BUILD) \
+	RC_FIT_DB=$(RCX_DB) RC_FIT_RULES=$(RCX_RULES) RC_FIT_TECH_LEF=$(RCX_TECH_LEF) RC_FIT_OUT=$(RCX_BUILD) \
 	  openroad -no_init -threads $(THREADS) -exit scripts/rc_fit.tcl > $(RCX_BUILD)/rc_fit.log 2>&1 \
 	  || (tail -5 $(RCX_BUILD)/rc_fit.log; exit 1)
 	python3 -B scripts/rc_fit.py --nets $(RCX_BUILD)/rc_fit_nets.tsv --table $(RCX_TABLE) \
-	  --out $(RCX_BUILD)/rc_table.csv
+	  --tech-lef $(RCX_TECH_LEF) --out $(RCX_BUILD)/rc_table.csv
 
 # Compares the global-route estimate with the extraction that rc-fit wrote.
 correlation: rc-fit

@@ -288,34 +288,40 @@ Pattern                          Cells  Reason
 --------------------
 
 ``make rc-fit`` extracts the routed database with the kit's OpenRCX max
-rules (``scripts/rc_fit.tcl``) and writes each signal net's routed length
-per layer, its via cuts and its extracted capacitance and resistance.
-``scripts/rc_fit.py`` subtracts the vias and the layers that carry under 1%
-of the routed length (li1, met5) at their table values, and fits unit R and
-C per layer by non-negative least squares over all nets. The fit is written
+rules (``scripts/rc_fit.tcl``) after setting each cut layer to the
+resistance of the kit's nominal technology LEF
+(``sky130_fd_sc_hd__nom.tlef``), the values with which sign-off and ``make
+views`` extract. It writes each signal net's routed length per layer, its via
+cuts and its extracted capacitance and resistance. ``scripts/rc_fit.py``
+reads the same LEF. The via rows take its cut resistances, and li1 and met5,
+which carry under 1% of the routed length, take RPERSQ / WIDTH and
+CPERSQDIST x WIDTH + 2 x EDGECAPACITANCE. Both are subtracted from the
+extracted values, and unit R and C of met1 to met4 are fitted to the rest by
+non-negative least squares over all nets. The script stops if the
+extraction ran with cut resistances other than the LEF's. The fit is written
 to ``build/rc_fit`` and replaces ``flow/rc_table.csv`` by hand, after which
 the platform is built again.
 
-Both committed tables are fitted to the routed base of run p19 (48,110
-nets): ``flow/rc_table.csv`` with the max rules (residual 9.27% in
-capacitance, 1.35% in resistance) for the slow corner, and
-``flow/rc_table_min.csv`` with the min rules (7.74% and 1.35%) for the fast
-corner, as sign-off extracts them. ``RCX_TABLE`` names the table that a fit
-starts from. The table gives the fitted values.
+Both committed tables are fitted to the detailed route of run f1 (46,573
+nets, before its antenna stage): ``flow/rc_table.csv`` with the max rules
+(residual 9.65% in capacitance, 1.35% in resistance) for the slow corner,
+and ``flow/rc_table_min.csv`` with the min rules (8.09% and 1.35%) for the
+fast corner, as sign-off extracts them. ``RCX_TABLE`` names the table that
+gives the rows and their order. The table gives the fitted values.
 
 =====  ==========  ==========  ==========  ==========
 Layer  R, max      C, max      R, min      C, min
        (kohm/um)   (pF/um)     (kohm/um)   (pF/um)
 =====  ==========  ==========  ==========  ==========
-met1   1.6984e-03  2.0037e-04  9.5567e-04  1.6574e-04
-met2   1.6855e-03  1.7338e-04  9.4843e-04  1.3804e-04
-met3   2.3799e-04  2.4086e-04  1.3018e-04  1.9803e-04
-met4   2.3093e-04  2.0723e-04  1.2623e-04  1.7409e-04
+met1   1.7072e-03  2.0086e-04  9.6064e-04  1.6465e-04
+met2   1.6844e-03  1.6875e-04  9.4778e-04  1.3508e-04
+met3   2.3758e-04  2.3730e-04  1.2996e-04  1.9516e-04
+met4   2.3475e-04  1.9999e-04  1.2838e-04  1.6851e-04
 =====  ==========  ==========  ==========  ==========
 
-The via rows keep the values of the ORFS platform, which are below the
-kit's tech LEF for via3 and via4 (0.38 and 0.006 ohm against 3.41 and 0.38
-ohm). ``make views`` extracts with the kit's values, as sign-off does.
+Both tables give the cuts 9.30 ohm (mcon), 4.50 ohm (via), 3.41 ohm (via2
+and via3) and 0.38 ohm (via4), and li1 and met5 their LEF values at the
+nominal corner.
 
 4.4 Reuse by a Next Block
 -------------------------

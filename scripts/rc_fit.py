@@ -7,6 +7,7 @@ import argparse
 import csv
 import itertools
 import os
+import re
 import sys
 
 import numpy
@@ -27,6 +28,49 @@ def read_table(path):
     return table
 
 
+# Layer values of the kit's technology LEF: cut resistance in ohm, and for a
+# routing layer its width, sheet resistance and area and edge capacitance.
+def read_tech_lef(path):
+    layers = {}
+    layer = None
+    patterns = {
+        "type": r"TYPE\s+(\w+)\s*;",
+        "width": r"WIDTH\s+([0-9.eE+-]+)\s*;",
+        "sheet_ohm": r"RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;",
+        "cut_ohm": r"RESISTANCE\s+([0-9.eE+-]+)\s*;",
+        "area_pf": r"CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;",
+        "edge_pf": r"EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;",
+    }
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            start = re.fullmatch(r"LAYER\s+(\S+)", text)
+            if start:
+                layer = layers.setdefault(start.group(1), {})
+                continue
+            if layer is None or text.startswith("END"):
+                continue
+            for key, pattern in patterns.items():
+                found = re.fullmatch(pattern, text)
+                if found and key not in layer:
+                    layer[key] = found.group(1) if key == "type" else float(found.group(1))
+    return layers
+
+
+def kit_values(lef, row):
+    layer = lef.get(row["layer"])
+    if row["kind"] == "via":
+        if not layer or layer.get("type") != "CUT" or "cut_ohm" not in layer:
+            fail(f"the technology LEF gives no cut resistance for {row['layer']}")
+        return layer["cut_ohm"] / 1000.0, None
+    needed = ("width", "sheet_ohm", "area_pf", "edge_pf")
+    if not layer or layer.get("type") != "ROUTING" or any(key not in layer for key in needed):
+        fail(f"the technology LEF gives no width, sheet resistance and capacitance for {row['layer']}")
+    resistance = layer["sheet_ohm"] / layer["width"] / 1000.0
+    capacitance = layer["area_pf"] * layer["width"] + 2.0 * layer["edge_pf"]
+    return resistance, capacitance
+
+
 def read_nets(path):
     notes = {}
     with open(path) as handle:
@@ -38,6 +82,11 @@ def read_nets(path):
             notes["rules"] = line.split(" rules ", 1)[1]
         elif line.startswith("# skipped "):
             notes["skipped"] = line.split()[2]
+        elif line.startswith("# cut resistances in ohm from "):
+            source, values = line.split(" from ", 1)[1].split(": ", 1)
+            fields = values.split()
+            notes["cut_lef"] = source
+            notes["cuts"] = {name: float(value) for name, value in zip(fields[0::2], fields[1::2])}
     rows = [line.split("\t") for line in lines if line and not line.startswith("#")]
     if len(rows) < 2:
         fail(f"{path} holds no nets")
@@ -97,7 +146,8 @@ def layer_residuals(lengths, names, fits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--nets", required=True, help="rc_fit_nets.tsv from scripts/rc_fit.tcl")
-    parser.add_argument("--table", required=True, help="current table, source of the via rows")
+    parser.add_argument("--table", required=True, help="current table, source of the rows and their order")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, source of the via rows")
     parser.add_argument("--out", required=True, help="fitted table")
     parser.add_argument("--min-share", type=float, default=0.01,
                         help="share of the routed length below which a layer keeps its table value")
@@ -105,8 +155,9 @@ def main():
 
     table = read_table(args.table)
     notes, columns, values = read_nets(args.nets)
-    if "database" not in notes or "rules" not in notes or "skipped" not in notes:
-        fail(f"{args.nets} does not name its database, rules and skipped nets")
+    if any(name not in notes for name in ("database", "rules", "skipped", "cuts")):
+        fail(f"{args.nets} does not name its database, rules, cut resistances and skipped nets")
+    lef = read_tech_lef(args.tech_lef)
     for name in ("database", "rules"):
         if os.path.isabs(notes[name]):
             fail(f"{args.nets} names its {name} by the absolute path {notes[name]}, not by its place "
@@ -120,6 +171,10 @@ def main():
     for row in vias:
         if f"{row['layer']}_cuts" not in columns:
             fail(f"{args.nets} has no cut column for {row['layer']}")
+        extracted = notes["cuts"].get(row["layer"])
+        if extracted is None or abs(extracted / 1000.0 - kit_values(lef, row)[0]) > 1e-9:
+            fail(f"{args.nets} was extracted with {row['layer']} at {extracted} ohm, "
+                 f"not at the technology LEF's value")
 
     capacitance = values[:, columns.index("capacitance_ff")]
     resistance = values[:, columns.index("resistance_ohm")]
@@ -129,13 +184,13 @@ def main():
         fail(f"{args.nets} has no routed length")
 
     # ------------------------------------------------------------------------
-    # Fixed part: vias and sparsely used layers at their table values
+    # Fixed part: vias and sparsely used layers at the kit's values
     # ------------------------------------------------------------------------
 
     fixed_resistance = numpy.zeros(len(resistance))
     for row in vias:
         cuts = values[:, columns.index(f"{row['layer']}_cuts")]
-        fixed_resistance += cuts * float(row["resistance_kohm"]) * 1000.0
+        fixed_resistance += cuts * kit_values(lef, row)[0] * 1000.0
 
     share = lengths.sum(axis=0) / total_length
     fitted = [index for index in range(len(wires)) if share[index] >= args.min_share]
@@ -145,8 +200,9 @@ def main():
 
     fixed_capacitance = numpy.zeros(len(capacitance))
     for index in kept:
-        fixed_capacitance += lengths[:, index] * float(wires[index]["capacitance_pf_per_um"]) * 1000.0
-        fixed_resistance += lengths[:, index] * float(wires[index]["resistance_kohm"]) * 1000.0
+        kit_r, kit_c = kit_values(lef, wires[index])
+        fixed_capacitance += lengths[:, index] * kit_c * 1000.0
+        fixed_resistance += lengths[:, index] * kit_r * 1000.0
 
     # ------------------------------------------------------------------------
     # Fit
@@ -182,9 +238,11 @@ def main():
                   f"{r_relative:.2%} in resistance (rms {r_rms:.2f} ohm per net)\n")
         out.write(f"# nets fitted: every routed signal net with extracted R and C, "
                   f"{notes['skipped']} skipped without them\n")
-        out.write("# via rows keep the kit values, which are subtracted from the extracted resistance before the fit\n")
+        out.write(f"# rows marked kit come from {notes['cut_lef']}: vias at their cut resistance, with which "
+                  f"extraction ran and which is subtracted before the fit\n")
         if kept:
-            out.write(f"# {kept_names} carry under {args.min_share:.0%} of the routed length and keep their values\n")
+            out.write(f"# {kept_names} carry under {args.min_share:.0%} of the routed length and take the LEF's "
+                      f"RPERSQ / WIDTH and CPERSQDIST x WIDTH + 2 x EDGECAPACITANCE\n")
         out.write("# residual per layer, over the nets that have most of their routed length on it\n")
         out.write(f"# {'layer':6s} {'nets':>6s}  {'C residual':>10s}  {'C rms fF':>8s}  "
                   f"{'R residual':>10s}  {'R rms ohm':>9s}\n")
@@ -196,13 +254,16 @@ def main():
             if row["layer"] in result:
                 r, c = result[row["layer"]]
                 writer.writerow([row["layer"], row["kind"], f"{r:.4e}", f"{c:.4e}", "fit"])
+            elif row["kind"] == "via":
+                writer.writerow([row["layer"], row["kind"], f"{kit_values(lef, row)[0]:.4e}", "", "kit"])
             else:
-                writer.writerow([row[field] for field in FIELDS])
+                r, c = kit_values(lef, row)
+                writer.writerow([row["layer"], row["kind"], f"{r:.4e}", f"{c:.4e}", "kit"])
 
     print(f"rc_fit: {len(capacitance)} nets, residual {c_relative:.2%} in C and {r_relative:.2%} in R")
     print(f"{'layer':6s} {'share':>7s} {'R kohm/um':>11s} {'was':>11s} {'C pF/um':>11s} {'was':>11s}")
     for index, row in enumerate(wires):
-        r, c = result.get(row["layer"], (float(row["resistance_kohm"]), float(row["capacitance_pf_per_um"])))
+        r, c = result.get(row["layer"]) or kit_values(lef, row)
         print(f"{row['layer']:6s} {share[index]:7.2%} {r:11.4e} {float(row['resistance_kohm']):11.4e} "
               f"{c:11.4e} {float(row['capacitance_pf_per_um']):11.4e}")
     print(f"rc_fit: written to {os.path.abspath(args.out)}")

@@ -185,32 +185,10 @@ if {$unrouted} {
   error "$unrouted signal nets of [$block getName] have no detailed routing"
 }
 
-# The database carries the platform's cut resistances, which for via3 and
-# via4 are about a ninth and a sixty-fifth of the kit's. Sign-off extracts
-# with the kit's nominal values at every corner, so they are set here from
-# the kit's technology LEF.
-set handle [open $::env(VIEWS_TECH_LEF)]
-set layer ""
-set cuts 0
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} continue
-  if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut_layer($layer) 1
-  }
-  if {[info exists cut_layer($layer)] && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {$tech_layer eq "NULL"} {
-      error "cut layer $layer of [file tail $::env(VIEWS_TECH_LEF)] is not in the database"
-    }
-    puts "views: $layer [format %.4g [$tech_layer getResistance]] ohm in the database, $ohms ohm in the kit"
-    $tech_layer setResistance $ohms
-    incr cuts
-  }
-}
-close $handle
-if {$cuts != 5} {
-  error "[file tail $::env(VIEWS_TECH_LEF)] gave $cuts cut resistances, not 5"
-}
+# Sign-off extracts with the kit's nominal cut resistances at every corner,
+# so they are set here from the kit's technology LEF.
+source [file join [file dirname [info script]] kit_cuts.tcl]
+set_kit_cut_resistances $::env(VIEWS_TECH_LEF)
 
 # Each corner is extracted with the kit's rules for its interconnect corner
 # (VIEWS_RCX holds corner:rules pairs).
