@@ -52,10 +52,14 @@ synth: platform
 	$(FLOW_ORFS) synth
 	$(MAKE) -f $(FLOW_MK) $(FLOW_RESULTS)/1_synth.scan
 
+# The swap rewrites 1_synth.odb, and ORFS makes 1_synth.sdc from it, so the
+# SDC, whose content the swap leaves alone, is touched to keep a later make
+# from running every stage after synthesis again.
 $(FLOW_RESULTS)/1_synth.scan: $(FLOW_RESULTS)/1_synth.odb
 	DB_FILE=$< $(FLOW_OPENROAD) -exit $(FLOW_ROOT)/flow/scan_swap.tcl \
 	  > $(FLOW_LOGS)/1_4_scan_swap.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_4_scan_swap.log; exit 1)
 	tail -8 $(FLOW_LOGS)/1_4_scan_swap.log
+	touch $(FLOW_RESULTS)/1_synth.sdc
 	touch $@
 
 # ----------------------------------------------------------------------------

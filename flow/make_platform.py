@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import filecmp
 import fnmatch
 import os
 import re
@@ -299,6 +300,30 @@ def write_config(source, target, cells, corners):
     open(target, "w").write(text)
 
 
+def settle(staging, target):
+    changed = 0
+    kept = set()
+    for folder, _, names in os.walk(staging):
+        for name in names:
+            source = os.path.join(folder, name)
+            relative = os.path.relpath(source, staging)
+            destination = os.path.join(target, relative)
+            kept.add(relative)
+            if os.path.isfile(destination) and filecmp.cmp(source, destination, shallow=False):
+                continue
+            os.makedirs(os.path.dirname(destination), exist_ok=True)
+            os.replace(source, destination)
+            changed += 1
+    for folder, _, names in os.walk(target):
+        for name in names:
+            path = os.path.join(folder, name)
+            if os.path.relpath(path, target) not in kept:
+                os.remove(path)
+                changed += 1
+    shutil.rmtree(staging)
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder that receives the platform")
@@ -331,6 +356,11 @@ def main():
         if not os.path.isfile(os.path.join(sram_dir, folder, name)):
             fail(f"{args.config} names the SRAM view {name}, which {os.path.join(sram_dir, folder)} lacks")
 
+    # The platform is built beside the old one and only changed files replace
+    # theirs, so that make does not run a stage again for a file whose
+    # content is the same.
+    final = out
+    out = final + ".new"
     if os.path.exists(out):
         shutil.rmtree(out)
     shutil.copytree(kit, out)
@@ -353,7 +383,9 @@ def main():
     for name in sram_lefs:
         pins = sram_lef(os.path.join(sram_dir, "lef", name), os.path.join(out, "sram", name))
         print(f"make_platform: {name}: {pins} input pins given an antenna area")
-    print(f"make_platform: {len(layers)} routing layers, {len(chosen)} cells not to use, written to {out}")
+    changed = settle(out, final)
+    print(f"make_platform: {len(layers)} routing layers, {len(chosen)} cells not to use, written to {final} "
+          f"({changed} files changed)")
 
 
 if __name__ == "__main__":
