@@ -87,10 +87,10 @@ module child_issue
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS:0]   count;
   logic [SLOT_BITS:0]   count_next;
+  logic                 occupied_next;
   logic                 buffered;
   logic [1:0]           phase;
   logic [SLOT_BITS-1:0] write_slot;
-  logic                 push;
 
   logic [LANES_BITS-1:0] arriving_lanes;
 
@@ -233,7 +233,7 @@ module child_issue
       if (!rst_n) begin
         port_buffered <= 1'b0;
       end else begin
-        port_buffered <= (count_next != '0);
+        port_buffered <= occupied_next;
       end
     end
 
@@ -322,10 +322,25 @@ module child_issue
   // A cycle's children go out together, and the next cycle's children wait
   // until every port of the current one has been taken.
   assign ports_free = &(~port_valid | port_ready);
-  assign advance    = source_valid && ports_free;
-  assign set_done   = advance && last_cycle;
-  assign pop        = set_done && from_buffer;
-  assign push       = iss_valid && !(set_done && !from_buffer);
+
+  // The ready inputs arrive late in the cycle and reach every control
+  // register, so each register selects with ports_free between two values
+  // formed from registers alone. The kept wires hold synthesis to that
+  // order, which otherwise puts the ready inputs at the head of a chain of
+  // ten gates.
+  (* keep *) logic ports_free_kept;
+  (* keep *) logic source_last;
+  (* keep *) logic pop_if_free;
+  (* keep *) logic push_if_free;
+
+  assign ports_free_kept = ports_free;
+  assign source_last     = source_valid && last_cycle;
+  assign pop_if_free     = source_last && from_buffer;
+  assign push_if_free    = iss_valid && !(source_last && !from_buffer);
+
+  assign advance  = source_valid && ports_free_kept;
+  assign set_done = source_last && ports_free_kept;
+  assign pop      = pop_if_free && ports_free_kept;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     lane_t lane;
@@ -359,7 +374,17 @@ module child_issue
   // Control
   // ==========================================================================
 
-  assign count_next = count + (SLOT_BITS+1)'(push) - (SLOT_BITS+1)'(pop);
+  (* keep *) logic [SLOT_BITS:0] count_if_free;
+  (* keep *) logic [SLOT_BITS:0] count_if_held;
+  (* keep *) logic               occupied_if_free;
+  (* keep *) logic               occupied_if_held;
+
+  assign count_if_free    = count + (SLOT_BITS+1)'(push_if_free) - (SLOT_BITS+1)'(pop_if_free);
+  assign count_if_held    = count + (SLOT_BITS+1)'(iss_valid);
+  assign occupied_if_free = (count_if_free != '0);
+  assign occupied_if_held = (count_if_held != '0);
+  assign count_next       = ports_free_kept ? count_if_free : count_if_held;
+  assign occupied_next    = ports_free_kept ? occupied_if_free : occupied_if_held;
 
   // keep also on this copy, or synthesis merges one port's copy into it
   (* keep *)
@@ -367,7 +392,7 @@ module child_issue
     if (!rst_n) begin
       buffered <= 1'b0;
     end else begin
-      buffered <= (count_next != '0);
+      buffered <= occupied_next;
     end
   end
 
