@@ -18,7 +18,7 @@ request is completed to the host when the last one has returned. An APB slave
 loads the map and reads the event counters.
 
 The engine is one flat block on sky130hd (sky130_fd_sc_hd cells), closed at
-80 MHz at ss_100C_1v60 with ten SRAM macros and about 44,600 standard cells
+80 MHz at ss_100C_1v60 with ten SRAM macros and about 44,700 standard cells
 after synthesis (section 1.2). It has no hardened partition, so ``raid_engine``
 is the only sign-off level. Two clocks are used. ``core_clk`` (port ``clk``,
 12.5 ns) runs everything but the APB slave, and ``apb_clk`` (port ``pclk``,
@@ -72,13 +72,13 @@ The requirements planned about 35,000 placed standard cells, a figure
 estimated unit by unit before the first synthesis. The first synthesis gave
 44,620 cells at 16 entries and 38,779 at 8 (ten macros included), both above
 the estimate, so the least value was taken. The planned size is now the
-measured count, about 44,600 standard cells after synthesis with
+measured count, about 44,700 standard cells after synthesis with
 ``WAIT_ENTRIES`` at 8 and every unit at its specified size. The placed count
 is that figure plus the buffers, repair cells and clock-tree cells that the
 flow adds.
 
 The following table sets the estimate of each unit against its count in the
-synthesised netlist of run g1. Cells are standard cells, and the macros are
+synthesised netlist of run g3. Cells are standard cells, and the macros are
 counted apart. Registers are the flip-flops among the cells, so clock gates
 count as cells only. The wrappers are counted in their own rows, as in the
 estimates, and the count of a unit leaves out the wrappers instanced in it.

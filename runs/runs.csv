@@ -134,3 +134,8 @@ f2,576bdee (p25's netlist; rows cut along the deep macro faces),global route (6 
 c26,7f6df09,antenna stage on the detailed route (measurement run; stopped by DRT-1231 in its first round),,,,0,0 (detailed route),,,025
 c26b,584f14d (d975ab8 with the cut rows),antenna stage of c26 resumed with the in-session retry after DRT-1231: round 1 ended at 1340 router markers (those of the stopped pass kept); stopped before its finish,,,,0,1340 (markers),,,025
 e27rec,d975ab8,sign-off of e27's database with --record (6 threads): SIGNOFF PASS (28 passed; record not applicable),0.121,0,0.078,,0,50641,787834,025
+f1,e79bf1f,make signoff (8 threads) on a new machine: global route reproduced p25 (exits 0.332 / 0.137 / 0.095); detailed route gave the RC fit's database; ECO stage and sign-off still running when record 026 was written,0.095 (global-route exit),,,40,,,,026
+g1,53fa510 (RTL; flow of e79bf1f),global route and repair (measurement run; 6 threads); would stop at the grt margin; violations all in the child ports' ready cone,-0.457 (global-route exit),-21.04,,39,,,,026
+r1,f412156,RC fit of f1's detailed route (5_2_route.odb; 46573 nets) with the tech LEF's cuts: max rules 9.65% / 1.35% residual; min rules 8.09% / 1.35%,,,,,,,,026
+g2,f412156,global route and repair (measurement run; 6 threads); would stop at the grt margin; violations all in the ready cone,-0.609 (global-route exit),-21.59,,61,,,,026
+g3,56f9c02,make signoff (8 threads): place / cts / grt exits 0.629 / 0.132 / 0.068 against margins 0.211 / 0.016 / -0.026; stopped in detailed routing before sign-off,0.068 (global-route exit),0,,70,,,,026
