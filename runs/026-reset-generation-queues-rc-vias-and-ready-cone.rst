@@ -136,7 +136,9 @@ ready cone no longer reaches the worst endpoints after global routing::
     u_child_issue/cmd1_data[9]$_DFF_P_/D       +0.150
 
 and the synthesised netlist has 44,728 cells (``child_issue`` 187 more than
-in g1). Global routing left 70 routing cells of overflow (met3 30, met4
+in g1). On g3's placed database, ``signoff run -D odb_stage=3_place --only
+crossings,equiv,structure,rtl,size`` passed all five, the crossings with
+the generation's two synchronisers listed. Global routing left 70 routing cells of overflow (met3 30, met4
 30, met2 9, met1 1), against p25's 40.
 
 The picture shows g3's cells after global routing, the macros in rows A
@@ -144,6 +146,25 @@ and B and the logic in the south band and the north strip.
 
 .. image:: 026-global-route-g3.png
    :width: 480
+
+Build f1: the clean sign-off of the previous RTL
+-----------------------------------------------
+
+f1 is ``make signoff THREADS=8`` of commit e79bf1f, from an empty build
+folder on a new machine, with the stage margins enforced. Its stages
+repeated p25's (exits 0.332, 0.137 and 0.095 ns, 2 antenna nets left after
+the antenna stage), and its ECO stage repeated e27's at 8 threads as well
+as at 6 (8 cells resized, 25 nets rerouted, 3 unchanged nets given their
+source wires back). Its sign-off read::
+
+    SIGNOFF PASS raid_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with every figure equal to e27's (setup +0.121 ns, hold +0.078 ns, 64,662
+placed cells, 787,834 um2, 160.8 mW), so the record check passed against
+``runs/signoff.csv``. ``make checks`` passed the scan shift on all eight
+chains and the four-state runs, and rejected the broken copies; the
+correlation failed as on p25 (+11.16% path delay, +6.89% capacitance), and
+``make signoff`` therefore ended with an error.
 
 Flow
 ----
@@ -162,9 +183,6 @@ Not run or unchecked
   sign-off, a correlation, a scan-shift run or views, and its stage
   margins were not measured again: the enforced ones are still p25's exits
   less e27's sign-off.
-* f1 (``make signoff`` of e79bf1f) had not ended when this record was
-  written; its global route equalled p25's, and its detailed route served
-  the RC fit.
 * The correlation was not measured with the refitted table.
 * The reset sweep starts the first reset at one clock phase and moves only
   the second; overlaps under 15 ns, which may be taken either way, are not

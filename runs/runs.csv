@@ -116,7 +116,7 @@ p21,d2e708a,routed base; sign-off failed on a net named like its buffer (clock f
 eco1s,fc3dc94 ECO trial eco1 on p19 signed off for timing (4 threads),ECO round without clock edits; sign-off timing,-1.122,,0.077,,0,,,023
 eco2,d4ff6d6 ECO stage on p19's routed base with sign-off's parasitics (4 threads),ECO round keeping wires at worker edges; sign-off timing,-0.965,,0.077,,0,,,023
 eco3,eco2 with setup repair without pin swaps; clones or buffer removal (4 threads),ECO round; sign-off timing,-2.421,,0.077,,0,,,023
-f1,d2e708a with the south band at 70% of the free height on p21's netlist (4 threads),global route and repair,-0.035,,,33,,,,023
+f1,e79bf1f,make signoff (8 threads; margins enforced) on a new machine: SIGNOFF PASS (29 passed) with e27's figures; make checks: scan shift and four-state runs pass; correlation fails (+11.16%),0.121,0,0.078,40,0,50641,787834,026
 p21r,d2e708a (p21's routed base with 215 nets named like a cell renamed),sign-off of the routed base: OPEN (antenna; slack; electrical; record),-0.162,-1.728,-0.002,221,0,50970,792520,023
 p22,dc27c67,detailed route stopped at 72 markers after 29 passes (3 h 7 min),-0.035,,,33,,,,023
 p23,a2d9665,global route and repair; stopped in detailed routing once p24 had passed global routing,-0.014,,,34,,,,024

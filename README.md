@@ -23,13 +23,17 @@ against 0.211, 0.016 and -0.026 ns) and was in detailed routing when this
 commit was written; its sign-off has not been run.
 
 The layout pictured above and the layout figures below are those of the
-previous RTL (commit 36b8c87): trial e27 (record 025), the ECO stage on
-the routed base of build p25, the block's best database, whose sign-off on
-the pending list of that commit read:
+previous RTL: trial e27 (record 025), the ECO stage on the routed base of
+build p25, the block's best database. Build f1, the clean `make signoff
+THREADS=8` of commit e79bf1f with the stage margins enforced, rebuilt that
+database exactly on a new machine (record 026) and read:
 
-    SIGNOFF PASS raid_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS raid_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-That layout has the reset-generation fault and the 8-entry bank queues.
+Its `make checks` passed the scan-shift and four-state runs and failed the
+correlation (+11.16%), so that `make signoff` ended with an error on the
+correlation alone. That layout has the reset-generation fault and the
+8-entry bank queues.
 **Release 1.0** (tag `v1.0`) was cut from p25's routed base before the ECO
 stage, not signed off (`SIGNOFF FAIL raid_engine (not signed off): 27
 passed; failed: antenna, slack`, record 024).
@@ -38,7 +42,8 @@ passed; failed: antenna, slack`, record 024).
 
 The table gives each target of the requirements against its measured
 result. Function and throughput rows are measured on this commit's RTL;
-layout rows are e27's sign-off (previous RTL) unless another run is named.
+layout rows are the sign-off of e27 and f1 (previous RTL, equal figures)
+unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,9 +67,9 @@ layout rows are e27's sign-off (previous RTL) unless another run is named.
 | Placed cells | about 35,000 (estimate); plan corrected after synthesis | this RTL: 44,728 after synthesis (g3); e27: 50,641 after global routing, besides 14,021 antenna diodes, taps and fill. The units came out larger than estimated (specification, section 1.2) | flow logs |
 | Power (workload, tt) | reported | 160.8 mW (e27), an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
 | Static IR drop | 3% per rail | 0.49% (8.76 mV) (e27) | `signoff run` |
-| Correlation, 500 worst paths and long nets | 5%, 8% | +11.16% (fails), +6.89%, on p25's routed base with the previous table | `make correlation` |
+| Correlation, 500 worst paths and long nets | 5%, 8% | +11.16% (fails), +6.89%, on the routed base of p25 and f1 with the previous table | `make correlation` |
 | RC table fitted to OpenRCX | fitted | wire rows fitted to f1's detailed route per corner (max rules at slow, min at fast); vias, li1 and met5 from the nominal tech LEF | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 0.211, 0.016 and -0.026 ns, from p25's exits less e27's sign-off; enforced in g3, which passed them | `flow/stage_margins.csv` |
+| Stage margins from measured degradation | set and enforced | 0.211, 0.016 and -0.026 ns, from p25's exits less e27's sign-off; enforced in f1 and g3, which passed them | `flow/stage_margins.csv` |
 | Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains of e27 and fails on both broken copies | `make scan-shift scan-shift-test` |
 | No unknown control output after reset (Icarus) | pass | pass on this RTL; e27's netlist passed | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
