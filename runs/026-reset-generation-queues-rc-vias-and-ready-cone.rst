@@ -148,7 +148,7 @@ and B and the logic in the south band and the north strip.
    :width: 480
 
 Build f1: the clean sign-off of the previous RTL
------------------------------------------------
+------------------------------------------------
 
 f1 is ``make signoff THREADS=8`` of commit e79bf1f, from an empty build
 folder on a new machine, with the stage margins enforced. Its stages
