@@ -30,6 +30,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design {*}$antenna_in
 
 set block [ord::get_db_block]
+
+# Pins on which an earlier attempt stopped with DRT-1231 (flow.mk passes
+# them, space separated, with the names as the log prints them). Their
+# nets lose their wires before the rounds and are routed afresh.
+if {[info exists ::env(DRT_ANTENNA_CLEAR_PINS)]} {
+  foreach name [split [string trim $::env(DRT_ANTENNA_CLEAR_PINS)] " "] {
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+      error "drt_antenna: pin $name not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "drt_antenna: wires of [$net getName] taken off for $name"
+  }
+}
+
 set rounds 3
 if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""} {
   set rounds $::env(DRT_ANTENNA_ROUNDS)
