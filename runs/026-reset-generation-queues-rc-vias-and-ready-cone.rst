@@ -141,6 +141,22 @@ crossings,equiv,structure,rtl,size`` passed all five, the crossings with
 the generation's two synchronisers listed. Global routing left 70 routing cells of overflow (met3 30, met4
 30, met2 9, met1 1), against p25's 40.
 
+g3's detailed route took 54 minutes (p25's, 1 h 33 min). Its antenna
+stage found 238 antenna nets, added 565 diodes in round 1, and stopped in
+that round's route, as build c26 had (record 025)::
+
+    [ERROR DRT-1231] Pin u_counters/snapshot_count\[166\]$_DFF_PN0_/RESET_B does not have access point
+    Error: drt_antenna.tcl, 93 DRT-1231
+
+The round had locked every placed cell, and no diode stood within 3 um of
+that flop, whose reset net (``net969``, 53 pins) kept its wires. A scratch
+session that repeated the round with ``net969``'s wires taken off before
+it ran past the point of the stop (initial pass 6,336 markers, then the
+optimisation passes). Commit f4a1c83 makes that the stage's retry: on
+DRT-1231 the stage runs again in a new session with the wires of the
+pin's net taken off, up to three attempts, for the base route and for the
+ECO stage.
+
 The picture shows g3's cells after global routing, the macros in rows A
 and B and the logic in the south band and the north strip.
 
@@ -179,10 +195,12 @@ routing.
 Not run or unchecked
 --------------------
 
-* g3 was stopped before its sign-off, so no layout of this RTL has a
+* g3 stopped in its antenna stage, so no layout of this RTL has a
   sign-off, a correlation, a scan-shift run or views, and its stage
   margins were not measured again: the enforced ones are still p25's exits
   less e27's sign-off.
+* The antenna stage's retry was run only as the scratch session above, not
+  through flow.mk to the end of a stage.
 * The correlation was not measured with the refitted table.
 * The reset sweep starts the first reset at one clock phase and moves only
   the second; overlaps under 15 ns, which may be taken either way, are not

@@ -138,4 +138,4 @@ f1,e79bf1f,make signoff (8 threads) on a new machine: global route reproduced p2
 g1,53fa510 (RTL; flow of e79bf1f),global route and repair (measurement run; 6 threads); would stop at the grt margin; violations all in the child ports' ready cone,-0.457 (global-route exit),-21.04,,39,,,,026
 r1,f412156,RC fit of f1's detailed route (5_2_route.odb; 46573 nets) with the tech LEF's cuts: max rules 9.65% / 1.35% residual; min rules 8.09% / 1.35%,,,,,,,,026
 g2,f412156,global route and repair (measurement run; 6 threads); would stop at the grt margin; violations all in the ready cone,-0.609 (global-route exit),-21.59,,61,,,,026
-g3,56f9c02,make signoff (8 threads): place / cts / grt exits 0.629 / 0.132 / 0.068 against margins 0.211 / 0.016 / -0.026; stopped in detailed routing before sign-off,0.068 (global-route exit),0,,70,,,,026
+g3,56f9c02,make signoff (8 threads): place / cts / grt exits 0.629 / 0.132 / 0.068 against margins 0.211 / 0.016 / -0.026; detailed route in 54 min; stopped in antenna round 1 by DRT-1231 (u_counters/snapshot_count[166] RESET_B),0.068 (global-route exit),0,,70,,,,026

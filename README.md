@@ -19,8 +19,11 @@ ready inputs last (record 026). The RC table's via rows, li1 and met5 now
 come from the kit's technology LEF, and its wire rows were fitted again.
 Build g3 of commit 56f9c02, a `make signoff` with every repair, passed
 each stage margin through global routing (+0.629, +0.132 and +0.068 ns
-against 0.211, 0.016 and -0.026 ns) and was in detailed routing when this
-commit was written; its sign-off has not been run.
+against 0.211, 0.016 and -0.026 ns) and routed in detail, but stopped in
+its first antenna round on a pin without an access point (DRT-1231). The
+antenna stage now runs again in a new session with that pin's net
+unrouted (commit f4a1c83), which took g3's round past that point in a
+scratch session. No layout of this RTL has been signed off.
 
 The layout pictured above and the layout figures below are those of the
 previous RTL: trial e27 (record 025), the ECO stage on the routed base of
@@ -34,6 +37,7 @@ Its `make checks` passed the scan-shift and four-state runs and failed the
 correlation (+11.16%), so that `make signoff` ended with an error on the
 correlation alone. That layout has the reset-generation fault and the
 8-entry bank queues.
+
 **Release 1.0** (tag `v1.0`) was cut from p25's routed base before the ECO
 stage, not signed off (`SIGNOFF FAIL raid_engine (not signed off): 27
 passed; failed: antenna, slack`, record 024).
@@ -84,16 +88,18 @@ clock item, antennas, router markers, DRC and LVS.
 Open:
 
 - No layout of this RTL is signed off. Build g3 (`make signoff` of commit
-  56f9c02, 8 threads) met every stage margin through global routing and
-  was stopped before its sign-off; the next `make signoff` is to give the
-  block's figures, its correlation and its stage margins.
+  56f9c02, 8 threads) met every stage margin through global routing,
+  routed in detail in 54 minutes, and stopped in its antenna stage with
+  DRT-1231 on `u_counters/snapshot_count[166]` (`RESET_B`), a flop that
+  no diode stood near. The next `make signoff`, with the new-session
+  retry of the antenna stage, is to give the block's figures, its
+  correlation and its stage margins.
 - Correlation of the path estimate (+11.16% worst on p25's base), in
   `signoff/pending`, not yet measured with the new table.
 - Global-route overflow: 70 routing cells in g3, 40 in p25, along the
   north faces of the map macros. Cutting the rows over the rest of those
   routing cells removed it in trial f2 and build c26 (branch work, record
   025) at a cost of setup after global routing, and is not in this flow.
-- The antenna stage has no retry after DRT-1231 (build c26, record 025).
 - `make views` was last run on e27's database.
 
 ## Tools
