@@ -22,8 +22,8 @@ each stage margin through global routing (+0.629, +0.132 and +0.068 ns
 against 0.211, 0.016 and -0.026 ns) and routed in detail, but stopped in
 its first antenna round on a pin without an access point (DRT-1231). The
 antenna stage now runs again in a new session with that pin's net
-unrouted (commit f4a1c83), which took g3's round past that point in a
-scratch session. No layout of this RTL has been signed off.
+unrouted (commit f4a1c83); a scratch session of that kind routed g3's
+first round clean. No layout of this RTL has been signed off.
 
 The layout pictured above and the layout figures below are those of the
 previous RTL: trial e27 (record 025), the ECO stage on the routed base of
