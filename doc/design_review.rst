@@ -10,8 +10,13 @@ the sign-off limits. The review looked for faults in normal operation, at
 limits, on errors and mode changes, and against the area, timing and floorplan
 budgets, and each fault was shown with a concrete failing case. Cases R1 to
 R11 come from that review. The changes that followed were reviewed in the same
-way, and cases S1 to S6 come from that second review. Every fix below is part
-of RAID Mapping Engine Specification and RAID Mapping Engine Interface.
+way, and cases S1 to S6 come from that second review. The later changes to
+the reset generation, the completion queue depth and the child-issue control
+were reviewed once more, and cases T1 to T4 come from that third review. It
+found no fault in the room rule of the 16-entry bank queues, in two
+completions a cycle on the stated workload, or in the child-issue control
+under random port readies. Every fix below is part of RAID Mapping Engine
+Specification and RAID Mapping Engine Interface.
 
 2. Findings
 ===========
@@ -209,3 +214,52 @@ none, and the testbench run (``+test=NAME``) or flow step that covers it.
        completions, and no child of the set is sent before the next cycle.
      - ``+test=completion`` (completions returned in the cycle after their
        child is taken, into the bank being allocated), ``+test=latency``
+   * - T1
+     - ``presetn`` rises at its pin and ``rst_n`` falls 3 ns later, so the two
+       resets never overlap at the pins. The constraints allow 6 ns on the
+       ``presetn`` wire and 0.5 ns on the ``rst_n`` wire, so both are low at
+       the generation's synchronisers for 2.5 ns, and a ``clk`` edge there
+       clears the generation instead of stepping it. The fabric, told to
+       discard only on an overlap, keeps its children, and an old completion
+       of a reused tag is taken as current.
+     - high
+     - The skew of the two reset wires (up to 9.4 ns within the constraints)
+       is part of the rule. Resets whose low periods are 10 ns or more apart
+       are two resets alone, an overlap of 25 ns or more is always joint, and
+       the fabric discards on any overlap or gap under 10 ns. The constraints
+       were not tightened, because that would need a new layout.
+     - ``+test=reset`` (``reset_gap_sweep``, without skew); the bound on the
+       reset wires is timed at sign-off
+   * - T2
+     - An APB reset held for 20 us contains a 200 ns core reset. New children
+       are sent from 8 us, and a fabric that discards its children "before
+       the end of any reset in which both resets are low together" also
+       discards those, so their requests never complete and a RAID-5 lock is
+       never released.
+     - medium
+     - The rule names the children to discard (those sent before ``rst_n``
+       fell) and the deadline (before any completion is returned after the
+       reset).
+     - documents only; the bench's fabric model keeps to the rule
+   * - T3
+     - The core end has acknowledged a MAP_COMMIT, and ``rst_n`` falls 5 ns
+       before the acknowledge reaches the APB end. The access ends without
+       ``pslverr``, 25 ns after the reset asserted, because the fall of core
+       ready takes up to 80 ns to arrive. The init sweep then clears the
+       entry, while the documents promised ``pslverr`` for a waiting command.
+     - low
+     - The documents state that an acknowledged command can end without an
+       error up to 80 ns after the reset, and that the sweep undoes a
+       MAP_COMMIT either way.
+     - ``+test=reset`` (a core reset in each cycle of a MAP_COMMIT: the access
+       ends and the entry is empty after the sweep)
+   * - T4
+     - A chip testbench that keeps to the integration rules releases
+       ``presetn`` before it asserts ``rst_n`` at power-on. The generation has
+       no reset, so it stays unknown in four-state simulation, and
+       ``dcplN_ready`` becomes unknown after the first completion.
+     - low
+     - The integration rules require both resets low together for at least
+       25 ns, with ``clk`` running, at power-on.
+     - ``make xcheck-rtl`` and ``make xcheck-netlist`` (both resets asserted
+       together at power-on)

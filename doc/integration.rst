@@ -257,13 +257,15 @@ Rule   Party   Requirement
 6      fabric  No write of a RAID-5 set starts until all of the set's old reads have
                returned. Each child of the set carries their number (m + 1) in
                ``cmdN_data[95:92]``.
-7      fabric  Every outstanding child is discarded before the end of any reset in
-               which ``rst_n`` and ``presetn`` are low together, however short
-               the overlap, and every completion is returned or discarded before
-               the fourth core reset after its child was sent, when the 2-bit
-               generation repeats.
+7      fabric  Whenever ``rst_n`` and ``presetn`` are low together, or their low
+               periods come within 10 ns of each other, however short the
+               overlap, every child sent before ``rst_n`` fell is discarded before
+               any completion is returned after the reset. Every completion is
+               returned or discarded before the fourth core reset after its
+               child was sent, when the 2-bit generation repeats.
 8      both    Each reset is held low for at least 200 ns with both clocks running.
-               Outside a reset either clock may stop.
+               Outside a reset either clock may stop. At power-on both resets are
+               held low together for at least 25 ns with ``clk`` running.
 9      both    ``test_mode`` and ``scan_en`` are 0 in functional operation.
 =====  ======  ========================================================================
 

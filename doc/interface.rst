@@ -307,7 +307,8 @@ The slave answers every access as follows:
   has performed it and then ends without an error.
 * A command while STATUS bit 0 reads 0 ends with ``pslverr`` in its first
   access cycle and does nothing.
-* A command whose core end is reset while it waits ends with ``pslverr``.
+* A command whose core end is reset while it waits ends with ``pslverr``,
+  unless the core had already acknowledged it (section 7.2).
 
 STATUS bit 0 (core ready) is high when the core is out of reset and its init
 sweep is done. It reaches ``pclk`` through a synchroniser, so it lags the core
@@ -426,8 +427,10 @@ generation advances once for both. No child can be sent between the two, so
 no completion is misjudged, and a later core reset advances the generation
 again. The APB staging registers keep their values. A command access that is
 waiting when the core is reset ends with ``pslverr``, and commands end with
-``pslverr`` until the init sweep is done. Plain register accesses are served
-throughout.
+``pslverr`` until the init sweep is done. A command that the core had already
+acknowledged may still end without an error up to 80 ns after the reset
+asserts, and a MAP_COMMIT that ends so is undone by the init sweep. Plain
+register accesses are served throughout.
 
 7.3 APB Reset Alone
 -------------------
@@ -446,13 +449,18 @@ counters and the reset generation are kept.
 
 When both resets are low together, both of the above take place and the
 reset generation is cleared. The first release of the core reset sets it to 1,
-whichever reset is released first. An overlap at least as long as the one
-given in RAID Mapping Engine Specification, section 9.4, is always taken as a
-joint reset, and a shorter one may be taken either way. Resets that do not
-overlap are two resets alone and never clear the generation, except for a gap
-shorter than a flop's sampling window, which counts as an overlap. The fabric
-must discard every outstanding child before the end of any reset in which both
-resets are low together, however short the overlap (section 10).
+whichever reset is released first. An overlap of at least 25 ns at the pins is
+always taken as a joint reset, and a shorter one may be taken either way.
+Resets whose low periods are at least 10 ns apart at the pins are two resets
+alone and never clear the generation, and a shorter gap may be taken as an
+overlap. RAID Mapping Engine Specification, section 9.4, derives both figures
+from the skew of the two reset wires. Whenever the resets overlap or come
+within 10 ns of each other, however short the overlap, the fabric must discard
+every child sent before ``rst_n`` fell, before it returns any completion after
+the reset (section 10).
+
+At power-on both resets must be held low together for at least 25 ns, with
+``clk`` running, because the generation has no reset of its own.
 
 7.5 Reset Length and First Access
 ---------------------------------
@@ -593,7 +601,8 @@ change of geometry against the locks and children in flight.
 While the core is in reset or in its init sweep, plain register accesses are
 served normally and STATUS bit 0 reads 0. Commands end with ``pslverr`` and do
 nothing. A command that is waiting when the core reset asserts ends with
-``pslverr``. A MAP_COMMIT cut by a core reset leaves no trace, because the init
+``pslverr``, unless the core had already acknowledged it (section 7.2). A
+MAP_COMMIT cut by a core reset leaves no trace either way, because the init
 sweep that follows clears the whole map.
 
 8.10 Completions Across a Core Reset
@@ -752,10 +761,13 @@ The host, the fabric and the system around the engine must keep these rules:
 5. The fabric starts no write of a RAID-5 set until all of the set's old reads
    have returned. Every child of the set carries their number (m + 1) in bits
    95:92.
-6. The fabric discards every outstanding child before the end of any reset in
-   which both resets are low together, however short the overlap, and returns
-   or discards every child's completion before the fourth core reset after the
-   child was sent, because the 2-bit generation then repeats.
+6. Whenever ``rst_n`` and ``presetn`` are low together, or their low periods
+   come within 10 ns of each other, however short the overlap, the fabric
+   discards every child sent before ``rst_n`` fell, before it returns any
+   completion after the reset. It returns or discards every child's completion
+   before the fourth core reset after the child was sent, because the 2-bit
+   generation then repeats.
 7. Each reset is held low for at least 200 ns with both clocks running.
-   Outside a reset either clock may stop.
+   Outside a reset either clock may stop. At power-on both resets are held
+   low together for at least 25 ns with ``clk`` running.
 8. ``test_mode`` and ``scan_en`` are 0 in functional operation.

@@ -1249,7 +1249,10 @@ reset may still complete afterwards, and their completions are dropped as
 stale because they carry the old generation. The APB end learns of the reset
 through the synchronised core ready. STATUS bit 0 falls, a command that is
 waiting ends with ``pslverr``, and further commands end with ``pslverr`` until
-the sweep is done. Plain register accesses continue.
+the sweep is done. A command that the core end had acknowledged before the
+reset can still end without an error, because its acknowledge may reach the
+APB end up to 80 ns before the fall of core ready does. A MAP_COMMIT that ends
+either way is undone by the init sweep. Plain register accesses continue.
 
 An **APB reset alone** clears the ``apb_clk`` flops at once, including the
 staging words, and holds ``pready`` low. The exceptions are the command copy
@@ -1267,19 +1270,30 @@ the old one or the new one. Requests, children, completions, the counters, the
 map and the generation are kept.
 
 A **joint reset**, with both resets low together, does both of the above and
-also clears the generation to 0. An overlap of at least 15 ns (one
-``core_clk`` period and a flop's sampling window, with margin) is always taken
-as a joint reset, and a shorter overlap may be taken either way. Resets that
-do not overlap are two resets alone, so the generation advances once for each
-core reset and is never cleared, but a gap between them shorter than a flop's
-sampling window counts as an overlap. The first release of the core reset
-after a joint reset advances the generation to 1, whichever reset is released
-first. Because the generation starts again, a completion of a child sent
-before a joint reset could carry the current generation. The fabric must
-therefore discard every outstanding child before the end of any reset in which
-both resets are low together, however short the overlap, which makes either
-outcome of a short overlap safe. The generation has no reset, so both resets
-must be asserted together at power-on, and the first generation after it is 1.
+also clears the generation to 0. The generation's synchronisers see each reset
+later than its pin by the wire delay, which the constraints bound to 9.4 ns
+for ``rst_n`` and 7.5 ns for ``presetn`` (one ``core_clk`` period less the
+input delay), so the two can differ by up to 9.4 ns. An overlap of at least
+25 ns at the pins (this skew, one ``core_clk`` period and a flop's sampling
+window, with margin) is therefore always taken as a joint reset, and a shorter
+overlap may be taken either way. Resets whose low periods are at least 10 ns
+apart at the pins are two resets alone, so the generation advances once for
+each core reset and is never cleared. A shorter gap may be taken as an
+overlap. The first release of the core reset after a joint reset advances the
+generation to 1, whichever reset is released first. Because the generation
+starts again, a completion of a child sent before a joint reset could carry
+the current generation. The fabric must therefore discard every child sent
+before ``rst_n`` fell, before it returns any completion after the reset,
+whenever the two resets overlap or come within 10 ns of each other, however
+short the overlap. Either outcome of such a pair is then safe. The core
+refuses completions until its init sweep is done, so the discard may finish
+up to that point.
+
+The generation has no reset, so both resets must be held low together for at
+least 25 ns, with ``clk`` running, at power-on, and the first generation after
+it is 1. Without that the generation starts at a random value, which is safe
+for completions but is not the STATUS value given above, and a four-state
+simulation keeps it unknown.
 
 The generation is a 2-bit count, so a completion held across four core resets
 would carry the current generation again. The fabric must return or discard
