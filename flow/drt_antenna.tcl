@@ -31,26 +31,7 @@ load_design {*}$antenna_in
 
 set block [ord::get_db_block]
 
-# Pins on which an earlier attempt stopped with DRT-1231 (flow.mk passes
-# them, space separated, with the names as the log prints them). Their
-# nets lose their wires before the rounds and are routed afresh.
-if {[info exists ::env(DRT_ANTENNA_CLEAR_PINS)]} {
-  foreach name [split [string trim $::env(DRT_ANTENNA_CLEAR_PINS)] " "] {
-    if {$name eq ""} {
-      continue
-    }
-    set slash [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
-      error "drt_antenna: pin $name not found"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "drt_antenna: wires of [$net getName] taken off for $name"
-  }
-}
+source $::env(FLOW_SCRIPTS)/edge_wires.tcl
 
 set rounds 3
 if {[info exists ::env(DRT_ANTENNA_ROUNDS)] && $::env(DRT_ANTENNA_ROUNDS) ne ""} {
@@ -102,6 +83,9 @@ for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
   puts "drt_antenna: round $round, $added diodes, $unrouted nets to route again"
   check_placement -verbose
 
+  # Before every route, since the last route's wires can end on the edges
+  # of the next route's first pass (DRT-1231 in builds c26 and g3).
+  clear_edge_wires $block drt_antenna
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna_$round.rpt {*}$route_args
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$round.log]

@@ -325,64 +325,7 @@ dict for {name pins} $signatures_after {
 }
 puts "eco: source wires put back on $restored_wires unchanged nets"
 
-# The first pass of the detailed route cuts the die into workers of seven
-# gcells. A kept wire that ends on a worker's edge inside one of its pins
-# brings that pin into the worker across the edge, and when none of the
-# pin's access points lies there the router stops (DRT-1231). The wires of
-# such nets are removed so that they are routed again from their pins.
-proc clear_edge_wires {block} {
-  set grid [$block getGCellGrid]
-  set edge_x [dict create]
-  set edge_y [dict create]
-  foreach {coords edges} [list [$grid getGridX] edge_x [$grid getGridY] edge_y] {
-    for {set i 0} {$i < [llength $coords]} {incr i 7} {
-      dict set $edges [lindex $coords $i] 1
-    }
-  }
-
-  set edge_nets {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set pin_boxes {}
-    foreach iterm [$net getITerms] {
-      lappend pin_boxes [$iterm getBBox]
-    }
-    set x ""
-    set y ""
-    set on_edge 0
-    for {set i 0} {$i < [$wire length] && !$on_edge} {incr i} {
-      set opcode [expr {[$wire getOpcode $i] & 0x1f}]
-      if {$opcode <= 2} {
-        set x ""
-        set y ""
-        continue
-      } elseif {$opcode == 4} {
-        set x [$wire getData $i]
-      } elseif {$opcode == 5} {
-        set y [$wire getData $i]
-      } else {
-        continue
-      }
-      if {$x eq "" || $y eq "" || !([dict exists $edge_x $x] || [dict exists $edge_y $y])} {
-        continue
-      }
-      foreach box $pin_boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set on_edge 1
-          break
-        }
-      }
-    }
-    if {$on_edge} {
-      odb::dbWire_destroy $wire
-      lappend edge_nets $net
-    }
-  }
-  puts "eco: wires of [llength $edge_nets] nets ending on a worker edge inside a pin removed"
-}
+source $::env(FLOW_SCRIPTS)/edge_wires.tcl
 
 # The wires are kept unless ECO_CLEAR_EDGES=1, and a pin that loses its
 # access points is handled by the route's retry below. On p19, trial eco2
@@ -390,7 +333,7 @@ proc clear_edge_wires {block} {
 # eco1 with it read -1.122 ns (record 023).
 set clear_edges [expr {[info exists ::env(ECO_CLEAR_EDGES)] && $::env(ECO_CLEAR_EDGES) eq "1"}]
 if {$clear_edges} {
-  clear_edge_wires $block
+  clear_edge_wires $block eco
 }
 
 # Nets that the source's last detailed route left with markers are routed

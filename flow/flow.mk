@@ -111,24 +111,12 @@ route: global-route
 
 # Diodes for the detailed routes that still break an antenna rule, in a
 # session of its own that rewrites 5_2_route.odb (drt_antenna.tcl).
-# The router can stop a round with DRT-1231, a pin without an access
-# point, on a cell that the round did not touch (builds c26 and g3). A
-# retry in the same session keeps the stopped pass's markers, so the stage
-# runs again in a new session with the wires of that pin's net taken off,
-# up to three times. $(call drt_antenna_run,ORFS command,log folder,log
-# stem,file left at the end)
+# $(call drt_antenna_run,ORFS command,log folder,log stem,file left at the
+# end)
 define drt_antenna_run
-stem=$(3); clear=""; \
-for attempt in 1 2 3; do \
-  DRT_ANTENNA_CLEAR_PINS="$$clear" $(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/drt_antenna.tcl RUN_LOG_NAME_STEM=$$stem run > /dev/null; \
-  test -f $(4) && break; \
-  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/$$stem.log | head -1); \
-  test -n "$$pin" || break; \
-  clear="$$clear $$pin"; stem=$(3)_retry$$attempt; \
-  echo "drt_antenna: DRT-1231 on $$pin, run again with the wires of its net taken off"; \
-done; \
-test -f $(4) || { tail -20 $(2)/$$stem.log; echo "drt_antenna.tcl did not finish"; exit 1; }; \
-grep "^drt_antenna" $(2)/$$stem.log
+$(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/drt_antenna.tcl RUN_LOG_NAME_STEM=$(3) run > /dev/null; \
+test -f $(4) || { tail -20 $(2)/$(3).log; echo "drt_antenna.tcl did not finish"; exit 1; }; \
+grep "^drt_antenna" $(2)/$(3).log
 endef
 
 $(FLOW_RESULTS)/5_2_route.antennas: $(FLOW_RESULTS)/5_2_route.odb
