@@ -138,13 +138,12 @@ global routes in place, one round added 777 diodes, the route went from
 8,199 markers to none in 28 minutes at 4 threads, and antenna nets fell
 from 282 to 39 (trial a1, record 024). In build p25 three rounds took 189
 antenna nets to 14, 6 and 2 in 1 h 27 min at 8 threads, each routed clean,
-and cost 0.061 ns of setup at sign-off (record 024). The router can stop a
-round on a pin without an access point (DRT-1231) on a cell that the round
-did not touch, and a retry in the same session keeps the stopped pass's
-markers. ``flow.mk`` then runs the stage again in a new session with the
-wires of that pin's net taken off (``DRT_ANTENNA_CLEAR_PINS``), up to three
-attempts, for the base route and for the ECO stage (record 026). The finish
-stage adds metal fill and writes ``6_final.odb``, the GDS and a SPEF.
+and cost 0.061 ns of setup at sign-off (record 024). Before each round's route
+the stage removes the wires that end on a router worker's edge inside a
+pin, as the ECO stage can (``edge_wires.tcl``), because the router stops
+on such a pin with DRT-1231 when none of its access points lies on that
+side of the edge (builds c26 and g3, records 025 to 027). The finish stage
+adds metal fill and writes ``6_final.odb``, the GDS and a SPEF.
 
 2.6 ECO Stage
 -------------
