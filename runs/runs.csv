@@ -139,3 +139,9 @@ g1,53fa510 (RTL; flow of e79bf1f),global route and repair (measurement run; 6 th
 r1,f412156,RC fit of f1's detailed route (5_2_route.odb; 46573 nets) with the tech LEF's cuts: max rules 9.65% / 1.35% residual; min rules 8.09% / 1.35%,,,,,,,,026
 g2,f412156,global route and repair (measurement run; 6 threads); would stop at the grt margin; violations all in the ready cone,-0.609 (global-route exit),-21.59,,61,,,,026
 g3,56f9c02,make signoff (8 threads): place / cts / grt exits 0.629 / 0.132 / 0.068 against margins 0.211 / 0.016 / -0.026; detailed route in 54 min; stopped in antenna round 1 by DRT-1231 (u_counters/snapshot_count[166] RESET_B),0.068 (global-route exit),0,,70,,,,026
+g3r,c81b4fa (g3's build; flow of f4a1c83),antenna stage resumed with the new-session retry after DRT-1231: rounds to 23 / 5 / 3 antenna nets with 0 markers; net969 left with 2 of 53 pins reached; finish; sign-off parasitics failed on net969,,,,,0 (markers),,,027
+x1,scratch session on g3r,detailed route of g3r's routed base with net969's wires off (4 threads): stopped on DRT-1231 at u_cmd_channel/readback[42] RESET_B,,,,,,,,027
+x2,scratch session on g3r,x1 with flop snapshot_count[166] moved two sites and its six nets' wires off: the same DRT-1231,,,,,,,,027
+x3,scratch session on g3r,x1 with the wires of 136 nets ending on a worker edge inside a pin removed: no DRT-1231; 0 markers; net969 fully routed,,,,,0 (markers),,,027
+g3b,56f9c02 to global route then 445df0a,make signoff (8 threads) from g3's global route: detailed route 54 min; antenna stage with worker-edge clearing 238 / 27 / 13 / 9 antenna nets and 0 markers; ECO stage 35 resized and 10 antenna nets to 0; own extraction +0.002 ns and 26 slew misses,0.068 (global-route exit),0,,70,0 (markers),,,027
+g3s,445df0a,signoff run -D variant=base_eco --record (7 threads) of g3b's ECO database: SIGNOFF FAIL (26 passed; failed slack and electrical: 13 slew pins at ss; DRC and LVS clean); make checks: scan shift and four-state pass and correlation fails at +10.29%,-0.080,-0.151,0.033,70,0,41087,826588,027

@@ -9,34 +9,31 @@ completions into host completions through a 1,024-entry parent table. It holds
 ten SRAM macros and is one flat block. The specification, the interface, the
 integration notes and the flow are in `doc/`.
 
-<img src="runs/025-route-e27.png" width="450" alt="routed raid_engine after the ECO stage, trial e27, of the previous RTL">
+<img src="runs/027-route-g3-eco.png" width="450" alt="routed raid_engine after the ECO stage, build g3">
 
-The RTL of this commit carries three repairs that no signed-off layout has
-yet: the reset generation is decided from both resets as seen at one clock
-edge, each bank queue of the completion ports holds 16 completions, and
-the child-issue control logic selects its next state with the child ports'
-ready inputs last (record 026). The RC table's via rows, li1 and met5 now
-come from the kit's technology LEF, and its wire rows were fitted again.
-Build g3 of commit 56f9c02, a `make signoff` with every repair, passed
-each stage margin through global routing (+0.629, +0.132 and +0.068 ns
-against 0.211, 0.016 and -0.026 ns) and routed in detail, but stopped in
-its first antenna round on a pin without an access point (DRT-1231). The
-antenna stage now runs again in a new session with that pin's net
-unrouted (commit f4a1c83); a scratch session of that kind routed g3's
-first round clean. No layout of this RTL has been signed off.
+The layout pictured is build g3 of this commit's RTL after its ECO stage
+(record 027). It is not signed off. Its sign-off failed on two items and
+passed every other check, DRC and LVS included:
 
-The layout pictured above and the layout figures below are those of the
-previous RTL: trial e27 (record 025), the ECO stage on the routed base of
-build p25, the block's best database. Build f1, the clean `make signoff
-THREADS=8` of commit e79bf1f with the stage margins enforced, rebuilt that
-database exactly on a new machine (record 026) and read:
+    SIGNOFF FAIL raid_engine (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-    SIGNOFF PASS raid_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+- Setup at ss_100C_1v60 misses by 0.080 ns on 2 of 32,042 endpoints, from
+  the child ports' occupancy flop to a command data register.
+- 13 pins are over the 1.5 ns slew limit at ss_100C_1v60. The worst two
+  (1.731 ns) are on a select line of completion bank 3's 16-entry queue,
+  a `buf_1` driving eight inputs over 268 um.
 
-Its `make checks` passed the scan-shift and four-state runs and failed the
-correlation (+11.16%), so that `make signoff` ended with an error on the
-correlation alone. That layout has the reset-generation fault and the
-8-entry bank queues.
+Both stand in `signoff/pending`. g3 is `make signoff THREADS=8` of commit
+56f9c02 through global routing, and of commit 445df0a from the detailed
+route on, whose antenna stage clears the wires that end on a router
+worker's edge inside a pin before each route. The RTL and the flow
+content of every stage before the detailed route are those of this commit.
+Its sign-off is the `--record` run of the command; `make signoff`'s own
+run beside it was stopped for want of memory (record 027).
+
+The previous RTL's layout, trial e27 (record 025), rebuilt exactly by build
+f1 (record 026), read `SIGNOFF PASS raid_engine: 29 passed`, but it has the
+reset-generation fault and the 8-entry bank queues that this RTL mends.
 
 **Release 1.0** (tag `v1.0`) was cut from p25's routed base before the ECO
 stage, not signed off (`SIGNOFF FAIL raid_engine (not signed off): 27
@@ -45,61 +42,62 @@ passed; failed: antenna, slack`, record 024).
 ## Targets
 
 The table gives each target of the requirements against its measured
-result. Function and throughput rows are measured on this commit's RTL;
-layout rows are the sign-off of e27 and f1 (previous RTL, equal figures)
-unless another run is named.
+result. Function and throughput rows are measured on this commit's RTL, and
+layout rows on g3's database after its ECO stage (record 027), whose
+sign-off is `signoff run -D variant=base_eco --record`. e27's figures are
+those of the previous RTL's signed-off layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, self-checking bench runs | BENCH PASS | pass, 10 of 10 runs on this RTL; e27: on the RTL, the synthesised and the final netlist of the previous RTL | `signoff run`, bench (gatesim at sign-off) |
-| Requests, burst, sustained and RAID-5 children per 100 cycles | 100, 400, 200, 200 | 100, 400, 200.0, 200.0; the sustained figures over 30,000 cycles with completions in the order they fall due (previous RTL: 198.6 to 198.9 and 198.0 to 198.3) | bench |
+| Function, self-checking bench runs | BENCH PASS | pass, 10 of 10 runs on the RTL, and on the synthesised and final netlists of g3 | `signoff run`, bench and gatesim |
+| Requests, burst, sustained and RAID-5 children per 100 cycles | 100, 400, 200, 200 | 100, 400, 200.0, 200.0; the sustained figures over 30,000 cycles with completions in the order they fall due, also at seeds 1 to 10 and with 24 wait-list entries (previous RTL: 198.6 to 198.9 and 198.0 to 198.3) | bench; seeds and size by hand (record 027) |
 | First child latency, idle | at most 14 cycles | 12 | bench, `+test=latency` |
-| Resets that never overlap step the generation once | as specified | every point of the 0 to 60 ns sweep in both orders (previous RTL: 0 to 15 ns and 0 to 25 ns cleared it) | bench, `+test=reset` |
+| Resets that never overlap step the generation once | as specified | every point of the 0 to 60 ns sweep in both orders, without wire skew (previous RTL: 0 to 15 ns and 0 to 25 ns cleared it) | bench, `+test=reset` |
 | Mutants, coverage (lines, branches) | signoff's bars | 29 of 30 and 18 of 20 caught; 100%, 99.5% | `signoff run` |
-| Equivalence, RTL match, structure, crossings | pass | pass (e27); not run on this RTL | `signoff run` |
-| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | e27: +0.121 ns. This RTL: g3 +0.068 ns after global routing, not signed off | `signoff run`, flow logs |
-| Hold 50 ps, fast corner too | met | met, +0.078 ns at ff (e27) | `signoff run` |
-| Clock pin slew at tt | 150 ps | 138.6 ps (e27) | `signoff run` |
-| Port registers from the clock mean | 0.5 ns | 0.406 ns (e27) | `signoff run` |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over (e27) | `signoff run` |
-| Antennas | clean | none (e27) | `signoff run` |
-| Global-route overflow | none | 40 routing cells in p25 (met2 15, met3 20, met4 5); 70 in g3 (met1 1, met2 9, met3 30, met4 30) | flow logs |
+| Equivalence, RTL match, structure, crossings | pass | pass (g3) | `signoff run` |
+| core_clk 80 MHz at ss_100C_1v60 | WNS 0 at sign-off | **fails**: -0.080 ns on 2 endpoints (g3); e27: +0.121 ns | `signoff run` |
+| Hold 50 ps, fast corner too | met | met, +0.033 ns at ff (g3) | `signoff run` |
+| Clock pin slew at tt | 150 ps | 121.1 ps (g3) | `signoff run` |
+| Port registers from the clock mean | 0.5 ns | 0.322 ns (g3) | `signoff run` |
+| Slew, capacitance, fanout | Liberty and SDC | **fails**: 13 pins over the 1.5 ns slew limit at ss, worst 1.731 ns; capacitance and fanout pass (g3) | `signoff run` |
+| Antennas | clean | none (g3) | `signoff run` |
+| Global-route overflow | none | 70 routing cells in g3 (met1 1, met2 9, met3 30, met4 30); 40 in p25 | flow logs |
 | Outline 3:2, area goal | 3:2, at most 6,024,100 um2 | 3,006.0 x 2,004.0 um, 6,024,024 um2 | `make check-floorplan` |
 | Starting utilisation | 46% | 46.5% with this RTL (46.0% with the previous) | `flow/floorplan.py` |
 | Pin order, sides, layers, macro orientation | as specified | pass | `make check-floorplan` |
-| Router markers, DRC, LVS | none | none (e27) | `signoff run` |
-| Placed cells | about 35,000 (estimate); plan corrected after synthesis | this RTL: 44,728 after synthesis (g3); e27: 50,641 after global routing, besides 14,021 antenna diodes, taps and fill. The units came out larger than estimated (specification, section 1.2) | flow logs |
-| Power (workload, tt) | reported | 160.8 mW (e27), an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
-| Static IR drop | 3% per rail | 0.49% (8.76 mV) (e27) | `signoff run` |
-| Correlation, 500 worst paths and long nets | 5%, 8% | +11.16% (fails), +6.89%, on the routed base of p25 and f1 with the previous table | `make correlation` |
+| Router markers, DRC, LVS | none | none (g3) | `signoff run` |
+| Placed cells | about 35,000 (estimate); plan corrected after synthesis | 44,728 after synthesis; 68,038 placed in g3, of which 41,087 logic cells, the rest antenna diodes, taps and fill. The units came out larger than estimated (specification, section 1.2) | `signoff run` |
+| Power (workload, tt) | reported | 168.6 mW (g3), an estimate with the SRAMs' typical views (83.6 mW) | `signoff run` |
+| Static IR drop | 3% per rail | 0.52% (9.40 mV) (g3) | `signoff run` |
+| Correlation, 500 worst paths and long nets | 5%, 8% | **fails**: +10.29%; +4.69% passes (g3's routed base, refitted table) | `make correlation` |
 | RC table fitted to OpenRCX | fitted | wire rows fitted to f1's detailed route per corner (max rules at slow, min at fast); vias, li1 and met5 from the nominal tech LEF | `make rc-fit` |
-| Stage margins from measured degradation | set and enforced | 0.211, 0.016 and -0.026 ns, from p25's exits less e27's sign-off; enforced in f1 and g3, which passed them | `flow/stage_margins.csv` |
-| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains of e27 and fails on both broken copies | `make scan-shift scan-shift-test` |
-| No unknown control output after reset (Icarus) | pass | pass on this RTL; e27's netlist passed | `make xcheck-rtl xcheck-netlist xcheck-test` |
+| Stage margins from measured degradation | set and enforced | enforced: 0.211, 0.016 and -0.026 ns, from p25's exits less e27's sign-off. Measured on g3: 0.709, 0.212 and 0.148 ns, not adopted while g3 misses setup | `flow/stage_margins.csv` |
+| Scan, 8 chains, none crossing clocks | pass | shift simulation passes on all eight chains of g3 and fails on both broken copies | `make scan-shift scan-shift-test` |
+| No unknown control output after reset (Icarus) | pass | pass on this RTL and on g3's netlist; both broken copies rejected | `make xcheck-rtl xcheck-netlist xcheck-test` |
 
 ## Closed and open
 
 Closed on this commit's RTL: the reset generation of resets that never
-overlap, and two completions a cycle with completions in the order they
-fall due (record 026). Closed in trial e27 on the previous RTL (records 022
-to 025): setup, hold at every corner, every slew, capacitance, fanout and
-clock item, antennas, router markers, DRC and LVS.
+overlap, two completions a cycle with completions in the order they fall
+due (record 026), and the reset rules of the third design review (T1 to
+T4). Closed on g3: hold at every corner, clock slew and port skew,
+capacitance and fanout, antennas, router markers, DRC and LVS, and the
+scan-shift and four-state runs. The antenna stage no longer stops on
+DRT-1231 (record 027).
 
 Open:
 
-- No layout of this RTL is signed off. Build g3 (`make signoff` of commit
-  56f9c02, 8 threads) met every stage margin through global routing,
-  routed in detail in 54 minutes, and stopped in its antenna stage with
-  DRT-1231 on `u_counters/snapshot_count[166]` (`RESET_B`), a flop that
-  no diode stood near. The next `make signoff`, with the new-session
-  retry of the antenna stage, is to give the block's figures, its
-  correlation and its stage margins.
-- Correlation of the path estimate (+11.16% worst on p25's base), in
-  `signoff/pending`, not yet measured with the new table.
-- Global-route overflow: 70 routing cells in g3, 40 in p25, along the
-  north faces of the map macros. Cutting the rows over the rest of those
-  routing cells removed it in trial f2 and build c26 (branch work, record
-  025) at a cost of setup after global routing, and is not in this flow.
+- Setup at ss: -0.080 ns on 2 endpoints of g3, and 13 slew misses at ss,
+  both in `signoff/pending` and not yet diagnosed. The next step is an ECO
+  on g3's database or a fresh `make signoff` with the repair that they
+  need.
+- Correlation of the path estimate: +10.29% worst on g3's base, in
+  `signoff/pending`.
+- Stage margins: those measured on g3 are not adopted (see the table).
+- Global-route overflow: 70 routing cells in g3, along the north faces of
+  the map macros. Cutting the rows over those routing cells removed it in
+  trial f2 and build c26 (branch work, record 025) at a cost of setup
+  after global routing, and is not in this flow.
 - `make views` was last run on e27's database.
 
 ## Tools
