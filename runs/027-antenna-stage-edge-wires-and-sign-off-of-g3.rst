@@ -125,7 +125,17 @@ parasitics, and neither the global-route repair, which saw none on its
 estimates, nor the ECO round mended them. The setup miss is a path from
 the child ports' occupancy flop to a command data register, the cone
 that commit 56f9c02 restructured, which had +0.068 ns after global
-routing. Neither was diagnosed further in this session.
+routing. Its sign-off report shows where the time goes::
+
+    u_child_issue/_6094_/Y   o2111ai_4   load 112.2 fF  slew 1.086 ns  14.620
+    wire1229/X               clkbuf_16   load  94.2 fF                 15.433
+    wire1228/X               buf_16      load  82.7 fF                 15.751
+    u_child_issue/cmd0_data[4]$_DFF_P_/D                               15.788   slack -0.080
+
+The last gate of the cone drives a long wire to the port register by the
+south edge, and the ECO round repairs setup by resizing alone
+(``ECO_SETUP_SIZING=1``), so it could not buffer that output. Neither miss
+was repaired or diagnosed further in this session.
 
 ``make signoff``'s own sign-off run, started beside the ``--record`` run,
 was stopped by the kernel at 528 s for want of memory (12.7 GB resident,
