@@ -224,6 +224,8 @@ Not run or unchecked
   commit: its stages through global routing ran at 56f9c02, the rest at
   445df0a, whose changes lie in the antenna stage alone.
 * Global routing left 70 routing cells of overflow, as in record 026.
-* ``make views`` was not run on g3.
+* ``make views`` ran on g3's ECO database in 3 minutes and wrote every
+  view, each corner's timing model in a session of its own. The views were
+  not checked against sign-off.
 * The ten-seed runs at 8 and 24 wait-list entries were made by hand in a
   scratch build; the bench builds the default size only.

@@ -98,7 +98,8 @@ Open:
   the map macros. Cutting the rows over those routing cells removed it in
   trial f2 and build c26 (branch work, record 025) at a cost of setup
   after global routing, and is not in this flow.
-- `make views` was last run on e27's database.
+- `make views` ran on g3's database after its ECO stage, so the hand-off
+  views carry g3's setup and slew misses.
 
 ## Tools
 
