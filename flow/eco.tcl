@@ -200,8 +200,14 @@ source $::env(FLOW_SCRIPTS)/grt_pre.tcl
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   global_route -start_incremental
   repair_design -verbose
+  # The residue pass aims 10% under the slew limit, since the antenna
+  # rounds after the route put diodes on long nets: in build g3 a scan
+  # flop's 500 um net with 11 diodes met its limit at the base, and read
+  # 1.501 ns at sign-off once the round had added two more (record 028).
+  # The clock sinks' families are barred from resizing, as above, so such
+  # a driver gets a buffer.
   source $::env(FLOW_SCRIPTS)/slew_residue.tcl
-  repair_slew_residue
+  repair_slew_residue 10 $barred
   # ECO_SETUP_SIZING=1 lets the setup repair resize cells only: no buffer,
   # pin swap, clone or buffer removal, so that the nets that it changes are
   # only those of the resized cells.

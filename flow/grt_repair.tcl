@@ -34,12 +34,12 @@ proc repair_on_global_routes {repair} {
 # that meet their limits. Extraction raised the slew of p19's violating
 # drivers to 1.09 times the global-route estimate at the median and 1.16 at
 # the 90th percentile, on nets whose diodes were already placed, so the
-# repair aims 20% under the limits.
+# repair aims 20% under the limits, and so does the residue pass after it.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 repair_on_global_routes {
   repair_design_helper
-  repair_slew_residue
+  repair_slew_residue 20
 }
 
 # Setup, up to the stage's repair target, above the margin that the check
@@ -58,7 +58,7 @@ check_placement -verbose
 # slew_residue.tcl.)
 repair_on_global_routes {
   repair_design_helper
-  repair_slew_residue
+  repair_slew_residue 20
 }
 
 # Hold on the global routes. The last hold repair was after the tree, on
