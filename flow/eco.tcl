@@ -217,6 +217,17 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   }
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR) ne "0"} {
     repair_timing -setup -setup_margin $setup_margin {*}$setup_moves -verbose
+    # Drivers whose output transition is over 0.6 ns on a path that still
+    # misses the margin get a buffer (eco_buffer.tcl). On g3's failing
+    # path the two gates that drove long wires read 0.63 and 1.26 ns, and
+    # every other gate 0.36 ns at most, so the floor lies between. On g3's
+    # ECO database at sign-off's parasitics, a scratch session buffered
+    # eight port-register paths of the child-issue unit and took the worst
+    # setup slack from -0.080 ns to +0.102 ns on its estimates (record 028).
+    source $::env(FLOW_SCRIPTS)/eco_buffer.tcl
+    if {[eco_buffer_slow_drivers $setup_margin 0.6 20 sky130_fd_sc_hd__buf_8] > 0} {
+      repair_timing -setup -setup_margin $setup_margin {*}$setup_moves -verbose
+    }
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -end_incremental

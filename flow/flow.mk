@@ -148,7 +148,8 @@ ECO_INPUTS   = $(wildcard $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_*) \
 # Scratch knobs: ECO_DRT_END_ITERATION caps the round's detailed route, and
 # ECO_ANTENNA_ROUNDS the antenna rounds (3 when empty). ECO_REPAIR=0 skips
 # the timing and electrical repair, ECO_SETUP_REPAIR=0 the setup repair
-# alone, and ECO_SETUP_SIZING=1 limits the setup repair to resizing.
+# alone, and ECO_SETUP_SIZING=1 limits repair_timing to resizing (the
+# buffers of eco_buffer.tcl after slow drivers are put in either way).
 # ECO_CLEAR_EDGES=1 routes again the nets whose wires end on a router
 # worker's edge inside a pin. ECO_HOLD_MARGIN is the hold repair's margin
 # (0.0 ns when empty), and ECO_SOURCE_GUIDES=0 routes the changed nets on
