@@ -36,8 +36,8 @@ antennas on the      ``route``          ``drt_antenna.tcl``                     
 detailed routes
 finish               ``final``          ORFS, with fill                           ``6_final.odb``,
                                                                                   ``.gds``, ``.spef``
-ECO stage            ``signoff``        ``eco.tcl``, ``drt_antenna.tcl``,         variant ``base_eco``
-                                        ``eco_fill.tcl``
+ECO stage            ``signoff``        ``eco.tcl``, ``eco_buffer.tcl``,          variant ``base_eco``
+                                        ``drt_antenna.tcl``, ``eco_fill.tcl``
 sign-off             ``signoff``        ``signoff run``, ``make checks``          ``build/signoff``
 ===================  =================  ========================================  ====================
 
@@ -115,12 +115,17 @@ an incremental route after each repair:
 6. diodes for the nets that the last two repairs changed, and the margin
    check.
 
-After each slew repair, ``slew_residue.tcl`` gives each driver still over
-its limit the strongest cell of its family. ``repair_design`` passes over
-drivers that the timer holds constant, and two such drivers in the
-divide-by-7 module (kept whole in synthesis, with its incoming digits tied
-to zero) gave all 21 slew pins of p21 at sign-off. The script leaves a
-marker file, because the ORFS run target hides its exit status.
+After each slew repair, ``slew_residue.tcl`` takes every pin over 80% of
+the slew limit, traces it to its net's driver, and gives that driver the
+strongest cell of its family, or a ``buf_8`` beside it when it cannot be
+resized. ``repair_design`` passes over drivers that the timer holds
+constant (two in the divide-by-7 module gave all 21 slew pins of p21 at
+sign-off) and left a ``buf_1`` driving eight loads over 268 um in g3
+(9 of g3's 13 slew pins at sign-off). The pass takes each instance from the
+timer's own object, since the database escapes the brackets of arrayed
+names; until record 028 it looked names up plainly and passed over every
+driver inside an arrayed module. The script leaves a marker file, because
+the ORFS run target hides its exit status.
 
 2.5 Detailed Route and Finish
 -----------------------------
@@ -155,9 +160,13 @@ the stage (``flow/flow.mk``, target ``eco-final``), then the sign-off of
 ``base_eco``. It runs in three sessions:
 
 - ``eco.tcl`` holds the clock tree, since no clock-tree edit follows
-  routing, repairs slew and capacitance, setup by resizing alone
-  (``ECO_SETUP_SIZING=1``, 0.10 ns margin) and hold to 0.0 ns, inside an
-  incremental global route. Untouched cells are locked around
+  routing, repairs slew and capacitance (the residue pass aiming 10% under
+  the limit, for the diodes that the antenna rounds add later), setup by
+  resizing (``ECO_SETUP_SIZING=1``, 0.10 ns margin) and by a buffer after
+  each driver with over 0.6 ns of output transition on a path under the
+  margin (``eco_buffer.tcl``, kept only where the endpoint gains), and hold
+  to 0.0 ns, inside an incremental global route. ``repair_timing`` with
+  buffering stops on RSZ-0074 in this session (record 028). Untouched cells are locked around
   legalisation. The changed nets lose their wires; nets whose pins,
   masters and places are those of the source but whose wires the
   incremental route took off get the source's wires back, word for word;
