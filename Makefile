@@ -36,23 +36,35 @@ early:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The routed base goes through an ECO round on sign-off's own parasitics
-# (flow/flow.mk, target eco-final): setup repaired by resizing alone, hold,
-# slew and capacitance repaired, the changed nets routed again, and the
-# antenna rounds run on that route. Its database, base_eco, is the block's
-# final database: it gets every check of the command and the project's own
-# scripts, and a failure of either is the next work. The correlation check
-# compares the global routes with the routed base, before the round, since
-# it judges the flow's estimates. On p25's base the round took setup at
-# sign-off from -0.296 ns to the figure of record 025.
+# The routed base goes through two ECO rounds, each on sign-off's own
+# parasitics of its source (flow/flow.mk, target eco): setup repaired by
+# resizing and by buffers after slow drivers, hold, slew and capacitance
+# repaired, the changed nets routed again, and the antenna rounds run on
+# that route. The second round starts from the first one's database
+# (base_eco1) and repairs what its route left: in trial p1 (record 028)
+# one round took setup from -0.138 ns to -0.052 ns at sign-off where its
+# own estimate read above its 0.10 ns margin, and its antenna rounds put
+# the diodes on a scan flop's net that took it over the slew limit. The
+# second round's database, base_eco, is the block's final database: it
+# gets every check of the command and the project's own scripts, and a
+# failure of either is the next work. The correlation check compares the
+# global routes with the routed base, before the rounds, since it judges
+# the flow's estimates.
+ECO_VARIANT_FIRST  := base_eco1
 ECO_VARIANT_SIGNED := base_eco
 ECO_RESULTS_SIGNED := build/flow/results/sky130hd/raid_engine/$(ECO_VARIANT_SIGNED)
 ECO_PARASITICS     := build/signoff/base_parasitics
+ECO_PARASITICS_1   := build/signoff/eco1_parasitics
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
-	$(MAKE) -f flow/flow.mk eco-final FLOW_THREADS=$(THREADS) ECO_SETUP_SIZING=1 \
-	  ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics
+	$(MAKE) -f flow/flow.mk eco FLOW_THREADS=$(THREADS) ECO_FROM=base ECO_VARIANT=$(ECO_VARIANT_FIRST) \
+	  ECO_SETUP_SIZING=1 ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics
+	$(MAKE) -f flow/flow.mk eco-report FLOW_THREADS=$(THREADS) ECO_VARIANT=$(ECO_VARIANT_FIRST)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT_FIRST) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS_1)
+	$(MAKE) -f flow/flow.mk eco FLOW_THREADS=$(THREADS) ECO_FROM=$(ECO_VARIANT_FIRST) ECO_VARIANT=$(ECO_VARIANT_SIGNED) \
+	  ECO_SETUP_SIZING=1 ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS_1))/parasitics
+	$(MAKE) -f flow/flow.mk eco-report eco-gds FLOW_THREADS=$(THREADS) ECO_VARIANT=$(ECO_VARIANT_SIGNED)
 	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT_SIGNED) -j $(THREADS); status=$$?; \
 	  $(MAKE) checks NETLIST=$(abspath $(ECO_RESULTS_SIGNED))/6_final.odb || status=1; exit $$status
 

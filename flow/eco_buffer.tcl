@@ -2,7 +2,8 @@
 # eco_buffer.tcl    buffers after slow drivers on the paths that miss setup
 # ============================================================================
 #
-# Sourced by eco.tcl. The ECO round's setup repair only resizes
+# Sourced by eco.tcl, after slew_residue.tcl, whose net renaming it uses.
+# The ECO round's setup repair only resizes
 # (ECO_SETUP_SIZING=1): with buffering allowed, repair_timing stopped with
 # RSZ-0074 in a scratch session on g3's base, since the global routes that
 # the session rebuilds from stored guides miss some pins (record 028). In
@@ -85,6 +86,7 @@ proc eco_buffer_slow_drivers {margin slew_floor max_buffers buffer_cell} {
     }
     set buffer_inst [sta::sta_to_db_inst $buffer]
     set buffer_name [$buffer_inst getName]
+    rename_nets_named_like_cells $buffer_inst
     set slack_after [get_property $endpoint slack_max]
     if {$slack_after > $slack_before} {
       puts [format "eco_buffer: %s (%.3f ns transition) buffered by %s, %s from %.3f to %.3f ns" \

@@ -198,8 +198,16 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cat $(FLOW_BUILD)/reports/sky130hd/raid_engine/$(ECO_VARIANT)/6_0_eco.rpt
 
-# The round on the base route, with its final report and GDS. The variant
-# base_eco is the one that make signoff signs off.
+# The final report (with 6_final.odb and its SPEF) and the GDS of a round's
+# variant. make signoff runs two rounds (Makefile, target signoff).
+.PHONY: eco-report eco-gds
+eco-report:
+	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+eco-gds:
+	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# One round on the base route, with its final report and GDS, as make
+# signoff ran it up to record 027.
 eco-final:
 	$(MAKE) --no-print-directory -f $(FLOW_MK) eco ECO_FROM=base ECO_VARIANT=base_eco
 	$(FLOW_ORFS) FLOW_VARIANT=base_eco do-6_report do-gds
