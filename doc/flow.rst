@@ -153,11 +153,19 @@ adds metal fill and writes ``6_final.odb``, the GDS and a SPEF.
 2.6 ECO Stage
 -------------
 
-The ECO stage repairs the routed base on the parasitics of its own
-sign-off and gives the block its final database, variant ``base_eco``.
-``make signoff`` runs ``signoff run --only parasitics`` on the base, then
-the stage (``flow/flow.mk``, target ``eco-final``), then the sign-off of
-``base_eco``. It runs in three sessions:
+The ECO stage repairs the routed base in two rounds, each on the
+parasitics of its source's own sign-off, and gives the block its final
+database, variant ``base_eco``. ``make signoff`` runs ``signoff run --only
+parasitics`` on the base, the first round (``flow/flow.mk``, target
+``eco``, variant ``base_eco1``) and its final report (``eco-report``),
+``signoff run --only parasitics`` on ``base_eco1``, the second round on
+those (variant ``base_eco``), its final report and GDS (``eco-gds``), then
+the sign-off of ``base_eco``. The second round starts from extracted
+routes of every net the first one changed: in trial p1 (record 028) one
+round's estimate put setup above its 0.10 ns margin where sign-off read
+-0.052 ns, and its antenna rounds gave a scan flop's long net two more
+diodes, which took it over the slew limit. ``eco-final`` stays as the
+one-round form. Each round runs in three sessions:
 
 - ``eco.tcl`` holds the clock tree, since no clock-tree edit follows
   routing, repairs slew and capacitance (the residue pass aiming 10% under
@@ -166,8 +174,10 @@ the stage (``flow/flow.mk``, target ``eco-final``), then the sign-off of
   each driver with over 0.6 ns of output transition on a path under the
   margin (``eco_buffer.tcl``, kept only where the endpoint gains), and hold
   to 0.0 ns, inside an incremental global route. ``repair_timing`` with
-  buffering stops on RSZ-0074 in this session (record 028). Untouched cells are locked around
-  legalisation. The changed nets lose their wires; nets whose pins,
+  buffering stops on RSZ-0074 in this session (record 028). A buffer's
+  nets named like a cell are renamed, since ``insert_buffer`` can give
+  the driver's side the name of an earlier buffer. Untouched cells are
+  locked around legalisation. The changed nets lose their wires; nets whose pins,
   masters and places are those of the source but whose wires the
   incremental route took off get the source's wires back, word for word;
   the changed nets that join the same pins as before get the source's
@@ -187,7 +197,7 @@ the repair had only tried (trial e26, -1.772 ns on one endpoint).
 2.7 Sign-off and Project Checks
 -------------------------------
 
-``make signoff`` runs ``make final`` and the ECO stage, then ``signoff run
+``make signoff`` runs ``make final`` and the ECO stage's two rounds, then ``signoff run
 signoff/raid_engine.toml -D variant=base_eco`` and ``make checks`` on the
 ECO stage's database (the correlation on the routed base, whose global
 routes it judges). Only the

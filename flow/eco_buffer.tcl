@@ -86,7 +86,6 @@ proc eco_buffer_slow_drivers {margin slew_floor max_buffers buffer_cell} {
     }
     set buffer_inst [sta::sta_to_db_inst $buffer]
     set buffer_name [$buffer_inst getName]
-    rename_nets_named_like_cells $buffer_inst
     set slack_after [get_property $endpoint slack_max]
     if {$slack_after > $slack_before} {
       puts [format "eco_buffer: %s (%.3f ns transition) buffered by %s, %s from %.3f to %.3f ns" \
@@ -103,6 +102,9 @@ proc eco_buffer_slow_drivers {margin slew_floor max_buffers buffer_cell} {
         $best_pin $best_slew $best_end $slack_before $slack_after]
       incr removed
     }
+  }
+  if {[dict size $tried]} {
+    rename_nets_named_like_cells eco_buffer
   }
   puts "eco_buffer: $kept buffers kept, $removed removed again, [dict size $tried] drivers tried"
   return $kept

@@ -125,25 +125,28 @@ proc strongest_of_family {master {barred {}}} {
 }
 
 # insert_buffer gives the driver's side of the net the name that it is
-# given with a suffix of its own, which can be that of an earlier buffer's
-# name: trial p1 had net slew_residue5045 beside buffer slew_residue5045,
-# and sign-off's netlist reader stopped on them (record 028). Each net of
-# INST that is named like a cell is renamed.
-proc rename_nets_named_like_cells {inst} {
+# given with a suffix of its own count, which can equal an earlier or a
+# later buffer's: trial p1 had net slew_residue5045 beside buffer
+# slew_residue5045, and sign-off's netlist reader stopped on them (record
+# 028). After a pass that inserted buffers, every net named like a cell is
+# renamed.
+proc rename_nets_named_like_cells {tag} {
   set block [ord::get_db_block]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$block findInst [$net getName]] eq "NULL"} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
       continue
     }
-    set name [$net getName]
     set suffix 0
     while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
       incr suffix
     }
     $net rename ${name}_net$suffix
-    puts "slew_residue: net $name renamed ${name}_net$suffix"
+    puts "$tag: net $name renamed ${name}_net$suffix"
+    incr renamed
   }
+  return $renamed
 }
 
 # Each driver of a net with a pin over (100 - MARGIN) percent of the limit
@@ -206,9 +209,11 @@ proc repair_slew_residue {{margin 0} {barred {}}} {
     if {$buffer eq "" || [[[$block findInst $buffer] getMaster] getName] ne $::slew_residue_buffer} {
       error "slew_residue: the buffer inserted on [get_full_name $net] was not found"
     }
-    rename_nets_named_like_cells [$block findInst $buffer]
     puts "slew_residue: $name ($master) cannot be resized, $::slew_residue_buffer $buffer inserted on [get_full_name $net]"
     incr buffered
+  }
+  if {$buffered} {
+    rename_nets_named_like_cells slew_residue
   }
   puts "slew_residue: [llength $drivers] drivers over [expr {100 - $margin}]% of their slew limit after repair_design, $resized resized, $buffered buffered"
   return [expr {$resized + $buffered}]

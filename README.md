@@ -125,7 +125,7 @@ on the placed database.
 |---|---|
 | `make place` | platform, synthesis, scan swap, floorplan and placement |
 | `make final` | through the clock tree and routing to `6_final.odb` and GDS |
-| `make signoff` | `make final`, the ECO stage on sign-off's parasitics of the routed base (variant `base_eco`), then every sign-off check and the project's own checks on the ECO stage's database |
+| `make signoff` | `make final`, the ECO stage's two rounds, each on sign-off's parasitics of its source (variants `base_eco1` and `base_eco`), then every sign-off check and the project's own checks on the second round's database |
 | `make checks` | scan shift and four-state reset simulations on the final netlist, and the correlation |
 | `make views` | database, GDS, LEF, Liberty and SPEF per corner, netlists and SDC of the final block in `build/views` |
 | `make rc-fit` | per-layer unit R and C fitted to OpenRCX extraction of the final database |
