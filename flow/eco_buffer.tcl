@@ -69,6 +69,7 @@ proc eco_buffer_slow_drivers {margin slew_floor max_buffers buffer_cell} {
       continue
     }
     set load [lindex $loads 0]
+    set net_name [$db_net getName]
     set endpoint [get_pins $best_end]
     set slack_before [get_property $endpoint slack_max]
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
@@ -97,6 +98,18 @@ proc eco_buffer_slow_drivers {margin slew_floor max_buffers buffer_cell} {
       remove_buffers $buffer
       if {[$block findInst $buffer_name] ne "NULL"} {
         error "eco_buffer: buffer $buffer_name was not removed"
+      }
+      # The joined net can keep the buffer's net name. It gets its own name
+      # back, so that eco.tcl finds it unchanged and puts the source's wire
+      # back on it: in trial p2 (record 028) a net so renamed was routed
+      # again as a new net, from 37.7 to 70.9 fF, and setup fell to
+      # -0.712 ns at sign-off.
+      set joined [sta::sta_to_db_net [get_nets -of_objects [get_pins $best_pin]]]
+      if {[$joined getName] ne $net_name} {
+        if {[$block findNet $net_name] ne "NULL"} {
+          error "eco_buffer: net $net_name is taken, and the net joined by removing $buffer_name is [$joined getName]"
+        }
+        $joined rename $net_name
       }
       puts [format "eco_buffer: %s (%.3f ns transition) not buffered, %s would go from %.3f to %.3f ns" \
         $best_pin $best_slew $best_end $slack_before $slack_after]
