@@ -407,32 +407,63 @@ proc pin_names {signature} {
   }
   return [lsort $names]
 }
-if {![info exists ::env(ECO_SOURCE_GUIDES)] || $::env(ECO_SOURCE_GUIDES) ne "0"} {
+
+# A net whose loads are those of the source but whose driver is new, the
+# long side of a buffer that the round put beside its old driver, keeps
+# its new guides, which reach the buffer's pin, and gets the source's
+# guides as well. In trial p3 (record 028) such a net took new guides
+# alone and came out at 261 fF where the source's had 174 fF, and the
+# buffer gained nothing.
+proc copy_guides {net source_net} {
   set tech [[ord::get_db] getTech]
+  foreach guide [$source_net getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+      [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+  }
+}
+proc pins_only_in {pins others} {
+  set only {}
+  foreach pin $pins {
+    if {[lsearch -exact $others $pin] < 0} {
+      lappend only $pin
+    }
+  }
+  return $only
+}
+if {![info exists ::env(ECO_SOURCE_GUIDES)] || $::env(ECO_SOURCE_GUIDES) ne "0"} {
   set restored 0
+  set joined 0
   foreach net $changed_nets {
     set name [$net getName]
-    if {![dict exists $signatures_before $name]
-        || [pin_names [dict get $signatures_before $name]] ne [pin_names [dict get $signatures_after $name]]} {
+    if {![dict exists $signatures_before $name]} {
       continue
     }
     set source_net [$source_block findNet $name]
     if {$source_net eq "NULL" || [llength [$source_net getGuides]] == 0} {
       continue
     }
-    $net clearGuides
-    foreach guide [$source_net getGuides] {
-      set via_layer [$guide getViaLayer]
-      if {$via_layer ne "NULL"} {
-        set via_layer [$tech findLayer [$via_layer getName]]
-      }
-      set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
-        [$guide getBox] [$guide isCongested]]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    set pins_before [pin_names [dict get $signatures_before $name]]
+    set pins_after [pin_names [dict get $signatures_after $name]]
+    if {$pins_before eq $pins_after} {
+      $net clearGuides
+      copy_guides $net $source_net
+      incr restored
+      continue
     }
-    incr restored
+    set gone [pins_only_in $pins_before $pins_after]
+    set added [pins_only_in $pins_after $pins_before]
+    if {[llength $gone] == 1 && [llength $added] == 1
+        && [[[$block findInst [lindex $added 0 0]] findITerm [lindex $added 0 1]] isOutputSignal]} {
+      copy_guides $net $source_net
+      incr joined
+    }
   }
-  puts "eco: source guides put back on $restored of [llength $changed_nets] changed nets"
+  puts "eco: source guides put back on $restored of [llength $changed_nets] changed nets, and added to $joined nets with a new driver"
 }
 odb::dbDatabase_destroy $source_db
 
