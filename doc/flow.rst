@@ -186,7 +186,13 @@ one-round form. Each round runs in three sessions:
 - ``eco_fill.tcl`` puts back the fillers and metal fill and writes
   ``6_1_fill.odb``, which ORFS's final report and GDS steps take.
 
-On p25's base (trial e27, record 025) the stage resized 8 cells, routed 25
+On h1's base (record 028) the first round put in 8 slew buffers and 2
+setup buffers and resized 18 cells, the second put in 2 setup buffers and
+resized 17, and setup went from -0.105 ns at the base's sign-off
+parasitics to -0.014 ns after the first round and +0.065 ns at the
+sign-off of the second, with no slew miss left.
+
+On p25's base (trial e27, record 025) the one-round stage resized 8 cells, routed 25
 nets again (168 nets changed length, by +73 um in all), cleared the three
 antenna nets in two rounds, and took setup at sign-off from -0.296 ns to
 +0.121 ns. The earlier rounds lost setup through their own reroutes: the
@@ -423,28 +429,25 @@ writes its figures to ``stage_margin_STAGE.txt`` in the reports.
 
 A margin is the degradation measured on this block, the stage's exit slack
 less the sign-off setup slack of the block's final database, that of the
-ECO stage. The table derives the present margins from build p25 and its
-ECO round, trial e27, whose sign-off read +0.121 ns (records 024 and 025).
-The repair targets are the margins measured on p21 (record 023), with
-which p24 and p25 were built, so a build of the present flow repairs as
-p25 did. Until record 025 one column served as both; the two now part,
-because the ECO stage gains setup after the route, while the repairs
-before it keep the aims that gave p25's exits.
+ECO stage's second round. The table derives the present margins from
+build h1, whose sign-off read +0.065 ns (record 028). The repair targets
+are the margins measured on p21 (record 023), with which p24, p25 and h1
+were built. The two columns part because the ECO stage gains setup after
+the route, while the repairs before it keep the aims that gave the exits.
 
 =========  ==============  ============================  ===============
-Stage      Exit, p25       Margin                        Repair target
+Stage      Exit, h1        Margin                        Repair target
 =========  ==============  ============================  ===============
-place      +0.332 ns       0.332 - 0.121 = 0.211 ns      0.636 ns
-cts        +0.137 ns       0.137 - 0.121 = 0.016 ns      0.129 ns
-grt        +0.095 ns       0.095 - 0.121 = -0.026 ns     0.148 ns
+place      +0.629 ns       0.629 - 0.065 = 0.564 ns      0.636 ns
+cts        +0.132 ns       0.132 - 0.065 = 0.067 ns      0.129 ns
+grt        +0.068 ns       0.068 - 0.065 = 0.003 ns      0.148 ns
 =========  ==============  ============================  ===============
 
-The global-route margin lies below zero: the ECO round, on sign-off's own
-parasitics, gains 0.121 ns more than the detailed route and the antenna
-stage lose after global routing. Before the ECO stage, p25's base lost
-0.628, 0.433 and 0.391 ns from the three exits to its own sign-off
-(-0.296 ns, record 024), mostly on its worst path, ``head_lanes[97]`` to
-``cmd0_data[11]``, through undersized cells that the ECO round resized.
+Before the ECO stage, h1's routed base read -0.105 ns at its own
+sign-off's parasitics (on the ECO round's timing), so the detailed route
+and the antenna stage lost 0.173 ns after global routing, and the two ECO
+rounds gained 0.170 ns. Until record 028 the margins came from p25 and
+its one-round ECO, trial e27 (0.211, 0.016 and -0.026 ns).
 
 7. Correlation
 ==============
@@ -457,20 +460,20 @@ worst setup endpoints of the estimate and compares each one's arrival, and
 it compares the mean wire capacitance of the signal nets routed longer than
 100 um. A positive difference means the estimate is later or larger than
 the extraction. Every routed net must carry extracted parasitics, and any
-FAIL ends the target with an error. The table gives the figures of p21's
-base (the database with its clock stages' nets renamed, record 023). On
-p25's base (record 024) the path arrival read +11.16% worst, +4.69% mean
-and 57.6% of 500 within 5% (FAIL), and the long-net capacitance +6.89%
-(PASS).
+FAIL ends the target with an error. The table gives the figures of build
+h1's routed base (record 028), the base of the signed-off layout. p21's
+base read +11.93% worst and +4.51% mean (record 023), p25's +11.16% and
++4.69% (record 024), and g3's, the first with the table refitted with
+the kit's cut resistances, +10.29% and +3.92% (record 027).
 
 =======================  ===============================================  ======  =======
-Figure                   p21                                              Limit   Verdict
+Figure                   h1                                               Limit   Verdict
 =======================  ===============================================  ======  =======
-path arrival             worst +11.93% at ``stage1_rest7[2]`` of the      5%      FAIL
-                         geometry unit, mean +4.51%, 63.4% of 500
+path arrival             worst +9.66% at ``stage4_end_strip[0]`` of the   5%      FAIL
+                         geometry unit, mean +3.94%, 70.8% of 500
                          within 5%
-long-net capacitance     +5.15% (80.24 fF estimated, 76.31 fF             8%      PASS
-                         extracted, 10,344 nets)
+long-net capacitance     +4.73% (75.67 fF estimated, 72.25 fF             8%      PASS
+                         extracted, 10,900 nets)
 annotation               0 routed nets without extracted parasitics       none    PASS
 =======================  ===============================================  ======  =======
 

@@ -12,10 +12,10 @@ Its function, ports and registers are given in RAID Mapping Engine
 Specification and RAID Mapping Engine Interface. These notes give what the
 chip needs to place, connect, time and power the block.
 
-The figures come from the final database of trial e27 (record 025): the
-ECO stage of commit b789755 on the routed base of run p25 (commit 36b8c87,
-record 024), where a table does not name another run. The block is not
-signed off, and its open items are listed in section 9.
+The figures come from the final database of build h1 (record 028), the
+second round of the ECO stage on the routed base of ``make signoff``,
+which sign-off passed, where a table does not name another run. The open
+items are listed in section 9.
 
 2. Views
 ========
@@ -158,14 +158,15 @@ both        both      40.0 ns  shift  1.20 ns            0.05 ns
 
 Each clock port drives one ``clkbuf_16`` 20 um inside the core below its
 pin, and the tree starts at that buffer. The next table gives the mean clock
-arrival at the registers in sign-off of trial e27, from which every port
-budget counts.
+arrival at the registers of build h1, from which every port budget
+counts, as the views' own sessions computed it (``make views`` on h1's
+database, each corner with the kit's extraction rules for it).
 
 ========  ============  ============  ============
 Clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-core_clk  4.257 ns      2.387 ns      1.579 ns
-apb_clk   1.867 ns      1.038 ns      0.688 ns
+core_clk  4.276 ns      2.400 ns      1.582 ns
+apb_clk   1.669 ns      0.926 ns      0.617 ns
 ========  ============  ============  ============
 
 4.2 Port Budgets
@@ -277,18 +278,21 @@ loop.
 7. Scan
 =======
 
-Every flip-flop is a scan flop (13,342 in run p25), and the macros are not in
-the chains. The chains are stitched by placement, so their lengths change
+Every flip-flop is a scan flop (13,901 in build h1), and the macros are not
+in the chains. The chains are stitched by placement, so their lengths change
 with every build. No chain crosses clocks, so no lockup latch is needed. The
-table gives the chains of run p25.
+table gives the chains of build h1.
 
 ======  ========  ===============  ================  =====
 Chain   Clock     Input            Output            Flops
 ======  ========  ===============  ================  =====
-0       ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,863
-1       ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,862
-2       ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,859
-3 to 6  ``clk``   ``scan_in[i]``   ``scan_out[i]``   1,861 each
+0       ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,941
+1       ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,942
+2       ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,940
+3       ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,941
+4       ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,945
+5       ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,937
+6       ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,941
 7       ``pclk``  ``scan_in[7]``   ``scan_out[7]``   314
 ======  ========  ===============  ================  =====
 
@@ -296,7 +300,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock ports run at
 25 MHz. ``test_mode`` makes both reset synchronisers pass their reset port
 straight through, and ``scan_en`` opens every clock gate through its test
 enable. ``scan_out`` has no meaning in ``func`` mode. The shift simulation
-of trial e27's database passes on all eight chains (record 025).
+of build h1's database passes on all eight chains (record 028).
 
 8. Power
 ========
@@ -324,50 +328,45 @@ straps above it.
 8.2 Power and IR Drop
 ---------------------
 
-The power is analysed at tt_025C_1v80 on the workload run of the testbench
-(91,894 ns). The table gives the figures of trial e27's sign-off.
+The power is analysed at tt_025C_1v80 on the workload run of the testbench.
+The table gives the figures of build h1's sign-off. Its split by class
+(macros, clock network, sequential and combinational cells) was not read
+from h1's run; trial e27's, on the previous RTL, was 83.6 mW in the
+macros' typical views, 39.5 mW in the clock network, 18.9 mW in
+sequential and 18.7 mW in combinational cells, of 160.8 mW.
 
 ===========================  ==========
-Figure                       Trial e27
+Figure                       Build h1
 ===========================  ==========
-total                        160.8 mW
-macros (estimate)            83.6 mW
-clock network                39.5 mW
-sequential cells             18.9 mW
-combinational cells          18.7 mW
-static IR drop, ``VDD``      8.76 mV (0.49%)
-static IR drop, ``VSS``      8.57 mV (0.48%)
+total                        168.6 mW
+static IR drop, ``VDD``      9.41 mV (0.52%)
+static IR drop, ``VSS``      9.21 mV (0.51%)
 ===========================  ==========
 
-The macros' figure comes from their typical Liberty and is an estimate, and
-it is 52% of the total. The clock network draws 39.5 mW against 22.3 mW in
-run p19, because every clock gate is copied into local leaf drivers and the
-tree is balanced with more buffers. The static IR drop is solved at 1.8 V with the
-instance powers of the workload run, with each met5 strap fed near its west
-and east ends only. The limit is 3% per rail, and the block has no partition
-to share it with.
+The macros' power comes from their typical Liberty and is an estimate. The
+static IR drop is solved at 1.8 V with the instance powers of the workload
+run, with each met5 strap fed near its west and east ends only. The limit
+is 3% per rail, and the block has no partition to share it with.
 
 9. Open Items
 =============
 
-The block is not signed off: the clean ``make signoff`` of the present
-commit, with the stage margins enforced, has not been run. Sign-off of
-trial e27's database, the same flow's ECO stage on p25's routed base, met
-setup at +0.121 ns and found no antenna net (record 025). The table gives
-the open items.
+Sign-off of build h1's database, ``make signoff`` of the present flow with
+the ECO stage's two rounds, passed with setup at +0.065 ns and no antenna
+net (record 028). The table gives the open items.
 
 ===================================  ==================================================  ==================
 Item                                 Figure                                              Limit
 ===================================  ==================================================  ==================
-path delay correlation               +11.16% worst (mean +4.69%), p25's routed base      5%
-global-route overflow                40 routing cells along the map macros' north        none
-                                     faces (p25)
-placed cells                         50,641 besides taps, fill and 14,021 antenna        about 35,000
-                                     diodes (e27)
+path delay correlation               +9.66% worst (mean +3.94%), h1's routed base        5%
+global-route overflow                70 routing cells along the map macros' north        none
+                                     faces (h1)
+placed cells                         68,068 placed in h1, of which 41,087 logic cells,   about 35,000
+                                     the rest antenna diodes, taps and fill
 SRAM views                           typical only, macro timing and power estimated      all corners
 ===================================  ==================================================  ==================
 
-The port registers are clocked within 0.406 ns of the mean arrival from
+The port registers are clocked within 0.347 ns of the mean arrival from
 which the budgets of section 4.2 count, inside the 0.5 ns that sign-off
-allows. Hold is met at every corner (+0.078 ns at ff_n40C_1v95), and no
+allows. Hold is met at every corner (+0.030 ns at ff_n40C_1v95), and no
 slew, capacitance or fanout limit is exceeded.

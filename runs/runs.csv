@@ -145,3 +145,14 @@ x2,scratch session on g3r,x1 with flop snapshot_count[166] moved two sites and i
 x3,scratch session on g3r,x1 with the wires of 136 nets ending on a worker edge inside a pin removed: no DRT-1231; 0 markers; net969 fully routed,,,,,0 (markers),,,027
 g3b,56f9c02 to global route then 445df0a,make signoff (8 threads) from g3's global route: detailed route 54 min; antenna stage with worker-edge clearing 238 / 27 / 13 / 9 antenna nets and 0 markers; ECO stage 35 resized and 10 antenna nets to 0; own extraction +0.002 ns and 26 slew misses,0.068 (global-route exit),0,,70,0 (markers),,,027
 g3s,445df0a,signoff run -D variant=base_eco --record (7 threads) of g3b's ECO database: SIGNOFF FAIL (26 passed; failed slack and electrical: 13 slew pins at ss; DRC and LVS clean); make checks: scan shift and four-state pass and correlation fails at +10.29%,-0.080,-0.151,0.033,70,0,41087,826588,027
+s1,scratch session on g3's ECO database,sign-off's parasitics read in OpenROAD (4 threads): the 13 slew pins on two nets (u_cpl_ingress/g_bank[3].u_queue/_0724_ from a buf_1 over 268 um; iss_set[344] from a scan flop over 504 um with 13 diodes); repair_design repaired none; the residue pass's findInst missed the escaped name,-0.080,,,,,,,028
+s2,scratch session on g3's ECO database,slew residue pass of 95e0302 at 90% of the limit: 3 resized and 10 buffered; slew pins 13 to 0 on its timing,,,,,,,,028
+s3,scratch session on g3's routed base,repair_timing with buffering allowed on sign-off's parasitics: stopped with RSZ-0074 (global routes rebuilt from guides miss pins),-0.138,,,,,,,028
+s5,scratch session on g3's ECO database,buffers after slow drivers of f14a5e0: 9 kept and 1 removed; setup -0.080 to +0.102 ns on its estimates,,,,,,,,028
+p1,f14a5e0 (ECO stage) on g3's routed base,one ECO round on sign-off's parasitics (8 threads): 8 slew buffers; 29 resized; 1 buffer after _6094_; antenna 9 to 0; own extraction +0.028 ns; sign-off stopped before DRC: setup -0.052 ns on 4 endpoints; 17 slew pins on iss_set[344]; gatesim; power and IR stopped on a net named like a buffer,-0.052,-0.174,,,,,,028
+p2,93f87c8 on p1,second round on p1's sign-off parasitics: the net of a removed trial buffer kept the buffer's net name and was routed again (37.7 to 70.9 fF); sign-off stopped before DRC,-0.712,-4.562,,,,,,028
+p3,f5d2f27 on p1,second round: the trial buffer's net gets its own name back; sign-off in full: slew; DRC and LVS pass; setup -0.039 ns on 1 endpoint through a buffer whose new net grew from 638 to 1113 um,-0.039,-0.039,0.033,,0,,826794,028
+p4,46a66ec on p1,second round: a buffer's long net also gets the source's guides (620 um); own extraction +0.077 ns; sign-off 27 passed and failed only on g3's two pending rows (nothing under them),0.021,0,0.033,,0,,826794,028
+h1,95e0302,make final (8 threads) in a clean checkout: place / cts / grt exits 0.629 / 0.132 / 0.068 against margins 0.211 / 0.016 / -0.026; global-route residue pass 3 resized and 1 buffered; detailed route 58 min; antenna stage 247 / 25 / 3 / 1 antenna nets with 0 markers,0.068 (global-route exit),0,,70,0 (markers),,,028
+h1e,ddce10d,make signoff (8 threads) from h1's base: base at sign-off's parasitics -0.105 ns and no slew miss; ECO round 1 (10 cells added and 18 resized; after +0.074 ns) and round 2 on round 1's sign-off parasitics (-0.014 ns before; 2 added and 17 resized; after +0.220 ns; own extraction),0.220 (own extraction),0,0.028,,0 (markers),,,028
+h1s,ddce10d,sign-off of h1's base_eco in make signoff: SIGNOFF PASS raid_engine (29 passed); make checks: scan shift and four-state pass and correlation fails at +9.66%,0.065,0,0.030,70,0,41087,826834,028
